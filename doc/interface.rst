@@ -1,0 +1,334 @@
+Tongatapu-ROB interface
+=======================
+
+This is what the block ``rob_top`` shows at its ports and registers. It is
+written so that a testbench can be built from it alone. Sizes are given for the
+default ``SLOTS`` of 256.
+
+Ports
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+========== ===== =========================================================
+Port       Dir   Description
+========== ===== =========================================================
+lclk       in    link clock, 1.5625 GHz (640 ps)
+nclk       in    NoC clock, 1.6 GHz (625 ps), asynchronous to lclk
+rclk       in    register-ring clock, 200 MHz (5 ns), asynchronous
+tclk       in    scan shift clock, 100 MHz (10 ns), used only in shift mode
+lrst_n     in    link-side reset, active low, shared with the link layer
+nrst_n     in    NoC-side reset, active low, shared with the NoC
+rrst_n     in    ring reset, active low
+========== ===== =========================================================
+
+Every reset may be asserted at any time without regard to any clock. Its
+release is synchronized inside the block. Each reset must stay asserted for at
+least four cycles of its own clock.
+
+Response in (lclk, from the link)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ==================================================
+Port                Dir   Description
+=================== ===== ==================================================
+lnk_rsp_valid       in    a response is presented in this cycle
+lnk_rsp_tag[15:0]   in    read tag
+lnk_rsp_status[3:0] in    completion status, passed through unchanged
+lnk_rsp_data[511:0] in    64 bytes of read data, passed through unchanged
+lnk_rsp_credit      out   one-cycle pulse returns one credit to the link
+=================== ===== ==================================================
+
+There is no ready signal. The link may present a response only while it holds
+a credit, and every presented response uses one credit. Each cycle with
+``lnk_rsp_credit`` high gives the link one credit. After ``lrst_n`` the link
+holds no credits.
+
+Descriptors (nclk, from the NoC)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ==================================================
+Port                Dir   Description
+=================== ===== ==================================================
+noc_desc_valid      in    a descriptor is offered
+noc_desc_tag[15:0]  in    tag of the read
+noc_desc_class[3:0] in    ordering class, looked up in the class map
+noc_desc_hash[23:0] in    hash of the line address
+noc_desc_ready      out   the descriptor is accepted when valid and ready
+                          are both high at an nclk edge
+=================== ===== ==================================================
+
+The NoC holds a descriptor stable while ``noc_desc_valid`` is high and
+``noc_desc_ready`` is low. ``noc_desc_ready`` comes from a register and does
+not depend on the offered descriptor in the same cycle.
+
+Response out (nclk, to the NoC)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ==================================================
+Port                Dir   Description
+=================== ===== ==================================================
+noc_rsp_valid       out   a response is offered
+noc_rsp_tag[15:0]   out   tag
+noc_rsp_status[3:0] out   status
+noc_rsp_data[511:0] out   data
+noc_rsp_ready       in    the response is taken when valid and ready are both
+                          high at an nclk edge
+=================== ===== ==================================================
+
+All four outputs come from registers. An offered response stays unchanged until
+it is taken. With ``noc_rsp_ready`` held high the block can deliver one
+response in every nclk cycle.
+
+Register ring (rclk)
+~~~~~~~~~~~~~~~~~~~~
+
+The ring enters with the ``ring_in_`` group on the west edge and leaves with
+the ``ring_out_`` group, of the same fields, on the east edge.
+
+=================== ===== ==================================================
+Field               Width Description
+=================== ===== ==================================================
+valid               1     a message is on the ring in this cycle
+write               1     1 for a register write, 0 for a read
+done                1     the message has been performed by its target
+hop                 4     number of nodes still to pass before the target
+addr                8     register address in the target node
+data                32    write data, or read data once ``done`` is set
+=================== ===== ==================================================
+
+Every message takes exactly one rclk cycle from ``ring_in_`` to ``ring_out_``
+(the output is registered). A valid message with ``done`` low and ``hop`` 0 is
+for this node. The node performs it and forwards it with ``done`` set. For a
+read, ``data`` then holds the register's value; for a write it holds the
+written value. Any other valid message is forwarded with ``hop`` decremented
+when ``done`` is low and unchanged when ``done`` is high. A cycle without a
+valid message is forwarded as an idle cycle, and the other fields of an idle
+cycle are zero at ``ring_out_``.
+
+Test
+~~~~
+
+============== ===== ====================================================
+Port           Dir   Description
+============== ===== ====================================================
+scan_mode      in    0 in functional mode; 1 selects tclk at every clock root
+scan_en        in    0 in functional mode; 1 shifts the scan chains
+scan_in[15:0]  in    chain inputs
+scan_out[15:0] out   chain outputs, held at 0 until the chains are stitched
+============== ===== ====================================================
+
+Functional behaviour is defined only with ``scan_mode`` and ``scan_en`` at 0.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers. An input
+delay is the time the neighbor uses after its clock edge; an output delay is
+the time the neighbor needs before its next edge. The minimum values are the
+hold budgets.
+
+=================================== ===== ====== ============ ============
+Ports                               Clock Mode   Input (ps)   Output (ps)
+                                                 min / max    min / max
+=================================== ===== ====== ============ ============
+lnk_rsp_valid, _tag, _status, _data lclk  func   20 / 256
+lnk_rsp_credit                      lclk  func                -15 / 280
+noc_desc_valid, _tag, _class, _hash nclk  func   20 / 310
+noc_desc_ready                      nclk  func                -15 / 280
+noc_rsp_ready                       nclk  func   20 / 310
+noc_rsp_valid, _tag, _status, _data nclk  func                -15 / 280
+ring_in_*                           rclk  func   0 / 2000
+ring_out_*                          rclk  func                0 / 2000
+scan_in, scan_en                    tclk  shift  0 / 2000
+scan_out                            tclk  shift               0 / 2000
+=================================== ===== ====== ============ ============
+
+The reverse signals (``lnk_rsp_credit``, ``noc_desc_ready``,
+``noc_rsp_ready``) take the budgets of the forward group that they pace,
+since they meet the same neighbor register at the same edge. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF, which is an
+ASAP7 neighbor's input pin and a short abutment wire. ``lrst_n``, ``nrst_n``
+and ``rrst_n`` are asynchronous. ``scan_mode`` is static in each mode.
+
+Registers
+---------
+
+Registers are reached over the ring. Unlisted addresses read as 0 and ignore
+writes. Counters count in lclk, wrap at 2^32 and are read from a snapshot that
+the block refreshes without software action, at most 2 us old at the stated
+clocks. A snapshot is taken of all counters at one lclk edge.
+
+======= ============== ===== ======= ======================================
+Address Name           Type  Reset   Description
+======= ============== ===== ======= ======================================
+0x00    CLASS_MAP      RW    0xFFFF  bit c set: class c is ordered; bits
+                                     31:16 read 0
+0x01    CREDIT_LIMIT   RW    48      credits the link may hold, bits 5:0;
+                                     a write of 0 gives 1, and values above
+                                     63 are not possible (bits 31:6 ignored)
+0x10    DESC_ORDERED   RO    0       ordered descriptors that got a slot
+0x11    DESC_UNORDERED RO    0       unordered descriptors
+0x12    DUP_TAG        RO    0       ordered descriptors dropped for a
+                                     duplicate tag
+0x13    RSP_BYPASSED   RO    0       responses sent straight to the output,
+                                     ordered or not
+0x14    RSP_BUFFERED   RO    0       responses that waited in the buffer
+0x15    RSP_RELEASED   RO    0       responses released from the buffer
+0x16    BANK_STALL     RO    0       cycles in which a ready release waited
+                                     for a buffer write to its bank
+0x17    CREDIT_ERROR   RO    0       responses presented without a credit
+                                     (dropped)
+0x18    SLOTS_IN_USE   RO    0       slots allocated and not yet freed
+======= ============== ===== ======= ======================================
+
+A write to ``CLASS_MAP`` applies to descriptors accepted after the new map has
+reached the NoC side, which takes at most 40 rclk cycles. A write to
+``CREDIT_LIMIT`` applies in lclk within the same time. Lowering the limit below
+the credits that the link holds returns no credit until the link holds fewer
+than the new limit.
+
+The credit limit never exceeds 63, so that at least one of the 64 output FIFO
+entries can always be taken by a release (a limit of 64 could leave a waiting
+response behind a full reservation).
+
+Ordering
+--------
+
+Classification
+~~~~~~~~~~~~~~
+
+A descriptor is ordered when ``CLASS_MAP`` bit ``noc_desc_class`` is set at the
+time the descriptor is classified. An ordered descriptor takes a slot. An
+unordered descriptor is only counted. Two ordered reads are on the same line
+when their hashes are equal, so a hash collision only adds a false dependency.
+
+Delivery rule
+~~~~~~~~~~~~~
+
+Every response that the link presents with a credit is delivered at
+``noc_rsp_`` exactly once, with its tag, status and data unchanged, except
+where a reset below discards it. The order at ``noc_rsp_`` follows these rules:
+
+* Ordered reads on one line are delivered in the order in which their
+  descriptors were accepted.
+* Every other pair of responses may be delivered in either order.
+
+The rule holds for a response that arrives at ``lnk_rsp_`` at least 32 lclk
+cycles after its descriptor was accepted. A response that arrives earlier, or
+whose tag matches no slot, is treated as unordered.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=========================================== =====================================
+Case                                        Outcome
+=========================================== =====================================
+Two ordered reads on one line               delivered in descriptor order,
+                                            whatever order their responses take
+Responses to one line in consecutive        each sees the one before it, so a
+cycles                                      response whose predecessor has just
+                                            gone is delivered without waiting
+A response whose predecessor is being       the response waits and is released
+released in the same cycle                  directly after its predecessor
+Ordered reads on different lines            order free
+An unordered response and any other         order free
+Ordered descriptor whose tag equals that    counted in DUP_TAG and given no
+of a slot still pending                     slot; order of both reads is free
+Response with a tag that no pending slot    unordered (delivered at once)
+holds (unknown tag, second response)
+Bypass and release in one cycle             the bypass writes the FIFO first,
+                                            the release waits a cycle
+Buffer write and release read in one bank   the release waits a cycle (counted
+                                            in BANK_STALL)
+Slots exhausted                             an ordered descriptor at the port
+                                            waits (ready low); unordered
+                                            descriptors are accepted while none
+                                            waits ahead of them
+Class map written while descriptors are     descriptors classified before the
+in flight                                   copy lands use the old map
+=========================================== =====================================
+
+The descriptor port is one in-order channel, so an ordered descriptor that
+waits for a slot also holds back the descriptors behind it.
+
+Throughput
+~~~~~~~~~~
+
+The block takes one response per lclk cycle and delivers one per lclk cycle
+into its output FIFO. A waiting response is released at one per cycle along a
+chain of one line, and moving from one line to another costs no cycle when the
+release engine can read the next line's first record while it releases. The
+only gaps are a release that meets a buffer write in its bank, a release that
+meets a bypass, and a release that waits for a free FIFO entry. A bypassed
+response is written into the output FIFO 5 lclk cycles after it is presented,
+and always within 6.
+
+Every waiting response leaves within a bounded time. The release engine
+follows one chain for at most 16 releases and then serves the next retired
+slot in round-robin order. A release that has waited 16 cycles for a FIFO
+entry stops credit returns until it has gone.
+
+Credits
+-------
+
+The block returns a credit when all of these hold: the link holds fewer
+credits than ``CREDIT_LIMIT``, the output FIFO has an entry that no held
+credit, response in flight or queued response has claimed, no release has
+waited 16 cycles, and neither the lclk side nor the nclk side is in reset. At
+most one credit is returned per cycle. After ``lrst_n`` the block returns
+credits in consecutive cycles until the link holds the limit.
+
+A response presented while the link holds no credit is dropped and counted in
+``CREDIT_ERROR``.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+``noc_desc_ready``, ``noc_rsp_valid`` and ``lnk_rsp_credit`` change only on an
+edge of their own clock, except that each goes low at once when the reset of
+its own neighbor is asserted (``nrst_n`` for the two NoC signals, ``lrst_n``
+for the credit), since that neighbor is then in reset too.
+
+``lrst_n`` alone
+~~~~~~~~~~~~~~~~
+
+The link resets with the block's lclk side. ``lnk_rsp_credit`` goes low at
+once. The lclk side loses all slots, buffered responses and counters, and the
+link's credits restart at 0. The nclk side sees the reset through a
+synchronizer: within 4 nclk cycles ``noc_desc_ready`` and ``noc_rsp_valid`` go
+low at an nclk edge, and the descriptor crossing, output FIFO and output queue
+are emptied. A descriptor accepted in those cycles is lost. After ``lrst_n``
+is released, the lclk side stays in reset until the nclk side has finished its
+flush (at most 12 cycles of the slower clock), so both sides restart together.
+Then ``noc_desc_ready`` rises, and credits are returned from the first cycle
+after the credit limit copy has arrived (at most 40 rclk cycles). Reads that
+were in flight lose their ordering, and responses that were inside the block
+are not delivered. The class map copy is kept.
+
+``nrst_n`` alone
+~~~~~~~~~~~~~~~~
+
+The NoC resets with the block's nclk side. ``noc_desc_ready`` and
+``noc_rsp_valid`` go low at once and stay low during the reset. The lclk side
+returns no credit from at most 4 lclk cycles after the assertion until at most
+4 lclk cycles after the release. Nothing in flight is lost: descriptors in the
+crossing, slots, buffered responses, the output FIFO and the output queue are
+kept. A response that was offered but not taken when the reset arrived is
+offered again after it. After the release ``noc_rsp_valid`` resumes with the
+oldest response not yet delivered, in the first nclk cycle after the release
+synchronizer has released. ``noc_desc_ready`` stays low until the class map
+copy has been reloaded from the ring node, at most 40 rclk cycles. The NoC
+must not reuse the tag of a read in flight until its response has been
+delivered.
+
+``rrst_n`` alone
+~~~~~~~~~~~~~~~~
+
+The ring node returns its registers to their reset values and forwards no
+message during the reset: ``ring_out_valid`` is low and messages arriving at
+``ring_in_`` are dropped. The datapath keeps its class map and credit limit
+copies until the reset values have been copied over, which happens within 40
+rclk cycles of the release. The counters are not reset.

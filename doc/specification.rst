@@ -1,0 +1,250 @@
+Tongatapu-ROB specification
+===========================
+
+Tongatapu-ROB puts ordered read responses back in order at a scale-up fabric
+endpoint. Reads are sprayed over several paths, so their responses return from
+the link in any order. The NoC tells the block about every read it issues, and
+the block makes sure that two ordered reads to one line reach the NoC in the
+order in which they were issued. Everything else passes straight through. The
+block is one of sixteen slices on the die, one per scale-up port, and is built
+flat as one level, ``rob`` (top module ``rob_top``), in ASAP7.
+
+What is seen at the ports and registers is given in the interface description
+(Tongatapu-ROB interface). This document explains how the block does it.
+
+Clocks and modes
+----------------
+
+======= ================ ======================= ===========================================
+Clock   Frequency        Edge                    Clocks
+======= ================ ======================= ===========================================
+lclk    1.5625 GHz       south, link group       response intake, tracker, CAM, release
+        (640 ps)                                 engine, buffer, FIFO write side
+nclk    1.6 GHz (625 ps) south, NoC group        descriptor intake, FIFO read side, output
+rclk    200 MHz (5 ns)   west, with the ring     ring node
+tclk    100 MHz (10 ns)  north, with test pins   every root in shift mode
+======= ================ ======================= ===========================================
+
+The three functional clocks are asynchronous to each other. In the ``func``
+mode ``scan_mode`` and ``scan_en`` are 0. In the ``shift`` mode both are 1, and
+a clock mux at the root of each functional clock selects ``tclk``, so the whole
+block shifts on one clock and the chains can cross domains.
+
+Units
+-----
+
+========================= ===== ===============================================
+Unit                      Clock Job
+========================= ===== ===============================================
+reset control             all   reset synchronizers, the flush handshake
+                                between lclk and nclk
+descriptor crossing       nclk, intake register, class lookup, slot
+                          lclk  reservation, 8-deep Gray-pointer FIFO
+request tracker           lclk  slot allocation, duplicate-tag check, line
+                                search for the predecessor
+slot table                lclk  flop CAM of tag, hash, predecessor and state
+                                per slot
+dependency check          lclk  arrival pipeline and release decision
+release engine            lclk  candidate, walk vector, link memory reads
+response buffer           lclk  four banks of two 64x256 macros
+link memory               lclk  one 128x64 two-port macro
+output stage              lclk  merge, credit accounting, FIFO write
+response FIFO             lclk, nine 64x64 macros, Gray pointers
+                          nclk
+output queue              nclk  two-entry queue behind the FIFO read
+ring node                 rclk  ring hop, registers, copies to lclk and nclk,
+                                counter snapshot
+========================= ===== ===============================================
+
+Slot table
+~~~~~~~~~~
+
+Each slot holds a 16-bit tag, the 24-bit line hash, an 8-bit predecessor
+pointer with its valid bit, and the state bits ``pending``, ``tail`` and
+``linked``. A slot is in one of three states:
+
+========== =======================================================================
+State      Meaning
+========== =======================================================================
+free       in the free vector, may be allocated
+pending    allocated, its response has not retired
+walk       retired while a record waits in its half-word that has not been read
+           (its bit is set in the walk vector)
+========== =======================================================================
+
+A slot that retires with nothing linked behind it is freed in the next cycle.
+A slot that retires with a record behind it is freed in the cycle after its
+record has been read or forwarded. It is never freed in the cycle in which it
+retires. When a slot is freed, every slot whose predecessor it was clears its
+predecessor valid bit, so a reused slot is never taken for an old predecessor.
+
+Allocation
+~~~~~~~~~~
+
+The tracker pops one descriptor per lclk cycle from the crossing. An
+unordered descriptor is counted and dropped. An ordered descriptor already has
+a reserved slot (see the descriptor crossing), so a free slot always exists.
+
+* Cycle A1: the lowest free slot ``n`` is taken. The CAM compares the hash with
+  every slot that is pending and the tail of its line, and the tag with every
+  pending slot.
+* Cycle A2: a tag match drops the descriptor as a duplicate (``n`` stays free
+  and the reservation is returned). Otherwise slot ``n`` is written: tag, hash,
+  ``pending`` and ``tail`` set, ``linked`` cleared, and the matching slot
+  becomes its predecessor and loses its tail bit. The predecessor valid bit is
+  the match gated with the pending bits of this cycle, so a predecessor that
+  retires during the search is not taken.
+
+When two ordered descriptors to one line arrive in consecutive cycles, the
+second one's A1 compare does not yet see the first one's A2 write. A forwarding
+compare of the two hashes makes the first the second's predecessor.
+
+Arrival pipeline
+~~~~~~~~~~~~~~~~
+
+============ ======================================================================
+Cycle        Action
+============ ======================================================================
+C1           response registered at the port
+C2           tag CAM over the pending slots gives the slot ``s``; a miss is an
+             unordered response
+C3           ``s``'s predecessor pointer ``p`` and valid bit are read out
+C4           release decision: ``wait = valid(p) and pending(p)``. Without a wait
+             the response bypasses, and ``pending(s)`` is cleared in this cycle.
+             With a wait, the response is written into the buffer at slot ``s``
+             and the record ``{s, tag, status}`` into ``p``'s half-word of the
+             link memory, and ``linked(p)`` is set
+C5           bypass data registered
+C6           FIFO write
+============ ======================================================================
+
+Because ``pending(s)`` clears in C4, a response to the same line in the next
+cycle sees it gone. A response in C4 whose predecessor is the release candidate
+that retires in the same cycle still sees the predecessor pending and waits.
+Its record is written in that same cycle, too late for the candidate's own
+read, so it is forwarded to the release engine (see below).
+
+Release engine
+~~~~~~~~~~~~~~
+
+The engine holds at most one candidate, a waiting slot whose predecessor has
+retired. It releases the candidate when all of these hold:
+
+* no response bypasses in C4 in this cycle (the bypass has priority, because
+  it has no other place to go),
+* no response in C4 waits on the candidate's bank (its buffer write uses the
+  bank in this cycle),
+* the output FIFO has an entry that no credit or response in flight has
+  claimed.
+
+A release reads the buffer at the candidate's slot in this cycle. The macro's
+data comes out in the next cycle, is registered, and is written into the FIFO
+in the cycle after, so a release reaches the FIFO at the same depth as a
+bypass decided in the same cycle, and the FIFO order is the decision order.
+
+The link memory's read data goes into the engine without a register. Every
+cycle, the engine addresses one record:
+
+1. the candidate's own half-word when its ``linked`` bit is set and it has not
+   yet been followed for 16 releases,
+2. otherwise the next slot of the walk vector in round-robin order.
+
+The record read in the cycle in which the candidate retires decides the next
+candidate: in case 1 it is the candidate's successor, and in case 2 the walk
+slot's successor (the walk slot is then freed). A record written in the
+retiring cycle itself (a response in C4 that waits on the candidate) is
+forwarded from the decision stage, and a walk read made in that cycle is
+discarded. When the candidate has been followed for 16 releases, its record is
+left unread and the slot goes into the walk vector, so that one busy line
+cannot hold the engine. A slot that retires by bypass with ``linked`` set goes
+into the walk vector. When the engine has no candidate, the walk read gives it
+one in the next cycle.
+
+Output stage and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lclk side counts ``owed``, the credits given to the link less the
+responses that have reached C4, and ``used``, the FIFO entries written or
+committed by a C4 bypass or release less those read on the nclk side (the read
+pointer is seen through a synchronizer, which only delays the count's fall).
+The sum never exceeds 64. A release needs ``used + owed < 64``. A credit needs
+``owed < CREDIT_LIMIT`` and ``used + owed < 64``, and is held back while a
+release has waited 16 cycles, while the nclk side is in reset and until the
+credit limit copy is valid. Because the limit is at most 63, a release always
+finds an entry once the FIFO has drained.
+
+Descriptor crossing
+~~~~~~~~~~~~~~~~~~~
+
+The nclk side takes a descriptor into a two-entry intake register, so that
+``noc_desc_ready`` comes from a register. The class map copy classifies the
+head entry. The head moves into the 8-deep flop FIFO when the FIFO has room
+and, for an ordered descriptor, a slot can be reserved. The nclk side counts
+the ordered descriptors it has pushed, and the lclk side counts returned
+reservations (freed slots and dropped duplicates) in a Gray counter that
+crosses to nclk. A slot can be reserved while the difference is below
+``SLOTS``.
+
+Response FIFO and output queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO is 64 entries of 532 bits (data, tag, status) in nine 64x64 register
+files, written on lclk and read on nclk, with Gray pointers synchronized in two
+stages each way. The nclk side reads into a two-entry output queue, so that
+``noc_rsp_valid`` can stay high at full rate despite the read latency.
+
+Resets and the flush
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset has a synchronizer in its own domain whose output is asserted at
+once and released after two edges. All logic behind it uses synchronous reset.
+
+``lrst_n`` starts a four-phase flush handshake. The lclk side raises a flush
+request and holds it until the nclk side acknowledges. The request reaches
+nclk through a plain two-stage synchronizer, so the nclk side enters its flush
+only on an nclk edge and the NoC handshakes change with nclk timing. During
+the flush the nclk side empties the descriptor crossing's write side, the FIFO
+read side and the output queue, and holds ``noc_desc_ready`` and
+``noc_rsp_valid`` low. The lclk side stays in reset while its request or the
+acknowledgement is high, so it restarts only after the nclk side has left its
+flush.
+
+``nrst_n`` resets only the nclk control: the intake gate, the class map copy
+and its valid bit. It flushes nothing. Its synchronized level also reaches
+lclk, which returns no credit while it is high.
+
+``rrst_n`` resets the ring node. The copies in lclk and nclk keep their values
+until the next copy lands.
+
+Ring node and register copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node holds ``CLASS_MAP`` and ``CREDIT_LIMIT`` in rclk. It copies the
+class map into nclk and the credit limit into lclk with request and
+acknowledge handshakes that repeat without pause, so that a copy lost to a
+reset is replaced within one handshake. The counters live in lclk. A third
+handshake, also repeating, copies all of them at one lclk edge into a holding
+register and from there into rclk, where ring reads find them.
+
+Memories
+--------
+
+================ ================== ===== ======================================
+Use              Macro              Count Ports and clocks
+================ ================== ===== ======================================
+response buffer  fakeram7_64x256    8     single port, lclk, one gate per bank
+output FIFO      fakeregfile_64x64  9     write lclk, read nclk, one gate per port
+link memory      fakeregfile_128x64 1     write and read lclk, bit mask, one gate
+                                          per port
+================ ================== ===== ======================================
+
+The buffer's bank is ``slot[1:0]`` and its row ``slot[7:2]``. The link memory
+keeps slot ``2k`` in bits 31:0 and slot ``2k+1`` in bits 63:32 of word ``k``.
+A record is ``{valid, 3'b0, successor slot[7:0], tag[15:0], status[3:0]}``.
+
+The macros ship with typical-only Liberty, so every figure that rests on them
+is an estimate. Their clock-to-output is 218 ps, so every buffer and FIFO
+macro output goes to a register placed near the macro, and the link memory's
+output goes straight to the release engine beside it. The Liberty charges
+1.345 pJ on every clock edge, so every macro clock passes a clock gate that is
+open only when the macro is accessed.
