@@ -216,8 +216,11 @@ where a reset below discards it. The order at ``noc_rsp_`` follows these rules:
 * Every other pair of responses may be delivered in either order.
 
 The rule holds for a response that arrives at ``lnk_rsp_`` at least 32 lclk
-cycles after its descriptor was accepted. A response that arrives earlier, or
-whose tag matches no slot, is treated as unordered.
+cycles after its descriptor was accepted, and the link must keep to it. A
+response that arrives earlier, or whose tag matches no slot, is treated as
+unordered. Note that a response that comes before its descriptor has taken a
+slot leaves that slot pending until ``lrst_n``, so the reads behind it on its
+line wait until then.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -259,23 +262,26 @@ Throughput
 The block takes one response per lclk cycle and delivers one per lclk cycle
 into its output FIFO. A waiting response is released at one per cycle along a
 chain of one line, and moving from one line to another costs no cycle when the
-release engine can read the next line's first record while it releases. The
+release engine can read the next line's first record while it releases.
+A second response with the tag of a read whose response is already in flight
+is unordered. The
 only gaps are a release that meets a buffer write in its bank, a release that
 meets a bypass, and a release that waits for a free FIFO entry. A bypassed
 response is written into the output FIFO 5 lclk cycles after it is presented,
 and always within 6.
 
-Every waiting response leaves within a bounded time. The release engine
-follows one chain for at most 16 releases and then serves the next retired
-slot in round-robin order. A release that has waited 16 cycles for a FIFO
+Every waiting response leaves within a bounded time. While other lines wait,
+the release engine follows one chain for at most 16 releases and then serves
+the line that has waited longest. A release that has waited 16 cycles for a FIFO
 entry stops credit returns until it has gone.
 
 Credits
 -------
 
 The block returns a credit when all of these hold: the link holds fewer
-credits than ``CREDIT_LIMIT``, the output FIFO has an entry that no held
-credit, response in flight or queued response has claimed, no release has
+credits than ``CREDIT_LIMIT``, the output FIFO has at least two entries that
+no held credit, response in flight or queued response has claimed (a release
+may take one in the same cycle), no release has
 waited 16 cycles, and neither the lclk side nor the nclk side is in reset. At
 most one credit is returned per cycle. After ``lrst_n`` the block returns
 credits in consecutive cycles until the link holds the limit.
@@ -329,6 +335,10 @@ delivered.
 
 The ring node returns its registers to their reset values and forwards no
 message during the reset: ``ring_out_valid`` is low and messages arriving at
-``ring_in_`` are dropped. The datapath keeps its class map and credit limit
+``ring_in_`` are dropped. The ring has no flow control, so the reset ends for
+the ring at the second rclk edge after ``rrst_n`` rises, when the release
+synchronizer lets go. A message that arrives in the first rclk cycle after
+``rrst_n`` rises is dropped, and one that arrives in the second is performed.
+The neighbors on the ring share ``rrst_n`` and send nothing before then. The datapath keeps its class map and credit limit
 copies until the reset values have been copied over, which happens within 40
 rclk cycles of the release. The counters are not reset.

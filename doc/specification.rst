@@ -59,24 +59,24 @@ ring node                 rclk  ring hop, registers, copies to lclk and nclk,
 Slot table
 ~~~~~~~~~~
 
-Each slot holds a 16-bit tag, the 24-bit line hash, an 8-bit predecessor
-pointer with its valid bit, and the state bits ``pending``, ``tail`` and
-``linked``. A slot is in one of three states:
+Each slot holds a 16-bit tag, the 24-bit line hash and an 8-bit predecessor
+pointer, and the state bits ``pending``, ``tail``, ``pred_live``, ``arrived``
+and ``linked``. A slot is free, pending, or retired with a record behind it
+that has not been read yet (it then waits in the walk queue).
 
-========== =======================================================================
-State      Meaning
-========== =======================================================================
-free       in the free vector, may be allocated
-pending    allocated, its response has not retired
-walk       retired while a record waits in its half-word that has not been read
-           (its bit is set in the walk vector)
-========== =======================================================================
+``pred_live`` says that the predecessor has not retired. Every row compares
+its predecessor pointer with the registered retiring slot and clears the bit
+when they are equal, so the predecessor bit is dropped at retirement and a
+slot that is freed and reused is never taken for an old predecessor.
+``arrived`` is set when a response matches the slot, so a second response with
+the same tag while the first is still in flight is treated as unordered.
+``linked`` is set by the link write and cleared at allocation, and is the
+record's valid bit.
 
 A slot that retires with nothing linked behind it is freed in the next cycle.
-A slot that retires with a record behind it is freed in the cycle after its
-record has been read or forwarded. It is never freed in the cycle in which it
-retires. When a slot is freed, every slot whose predecessor it was clears its
-predecessor valid bit, so a reused slot is never taken for an old predecessor.
+A slot whose record is consumed (read or forwarded) as the next candidate is
+freed in the cycle after. A slot is never freed in the cycle in which it
+retires.
 
 Allocation
 ~~~~~~~~~~
@@ -84,16 +84,18 @@ Allocation
 The tracker pops one descriptor per lclk cycle from the crossing. An
 unordered descriptor is counted and dropped. An ordered descriptor already has
 a reserved slot (see the descriptor crossing), so a free slot always exists.
+Free slots are searched one cycle ahead in four quarters, by ``slot[1:0]``,
+taken in turn. After a reset the slots are therefore handed out as 0, 1, 2 and
+so on.
 
-* Cycle A1: the lowest free slot ``n`` is taken. The CAM compares the hash with
-  every slot that is pending and the tail of its line, and the tag with every
-  pending slot.
+* Cycle A1: the precomputed free slot ``n`` is taken. The slot table compares
+  the tag with every pending slot and the hash with every slot that is pending
+  and the tail of its line. The match vectors are registered.
 * Cycle A2: a tag match drops the descriptor as a duplicate (``n`` stays free
-  and the reservation is returned). Otherwise slot ``n`` is written: tag, hash,
-  ``pending`` and ``tail`` set, ``linked`` cleared, and the matching slot
-  becomes its predecessor and loses its tail bit. The predecessor valid bit is
-  the match gated with the pending bits of this cycle, so a predecessor that
-  retires during the search is not taken.
+  and the reservation is returned). Otherwise row ``n`` is written: tag, hash,
+  ``pending`` and ``tail`` set, ``linked`` and ``arrived`` cleared, and the
+  line match becomes the predecessor, which loses its tail bit. ``pred_live``
+  is the match gated with the pending bits of this cycle.
 
 When two ordered descriptors to one line arrive in consecutive cycles, the
 second one's A1 compare does not yet see the first one's A2 write. A forwarding
@@ -106,23 +108,29 @@ Arrival pipeline
 Cycle        Action
 ============ ======================================================================
 C1           response registered at the port
-C2           tag CAM over the pending slots gives the slot ``s``; a miss is an
-             unordered response
-C3           ``s``'s predecessor pointer ``p`` and valid bit are read out
-C4           release decision: ``wait = valid(p) and pending(p)``. Without a wait
-             the response bypasses, and ``pending(s)`` is cleared in this cycle.
-             With a wait, the response is written into the buffer at slot ``s``
-             and the record ``{s, tag, status}`` into ``p``'s half-word of the
-             link memory, and ``linked(p)`` is set
-C5           bypass data registered
-C6           FIFO write
+C2           tag CAM over the pending slots that have no response yet; a miss is
+             an unordered response. A response without a credit is dropped here.
+C3           the matching row is encoded into the slot ``s``, and its predecessor
+             ``p``, ``pred_live`` and ``linked`` are read out. ``p`` is compared
+             with the slots retiring in this cycle and the one before.
+C4           release decision: ``wait = pred_live(p)`` with the C3 compares
+             applied. Without a wait the response bypasses, and ``pending(s)``
+             is cleared in this cycle. With a wait, the record
+             ``{s, tag, status}`` is written into ``p``'s half-word of the link
+             memory and ``linked(p)`` is set. Every ordered response writes its
+             data into the buffer at slot ``s``, whether it bypasses or not, so
+             the bank enables come from registers.
+C5           bypass data registered, or the released response's buffer data out
+             of the macro
+C6           FIFO write, 5 cycles after the response was at the port
 ============ ======================================================================
 
-Because ``pending(s)`` clears in C4, a response to the same line in the next
-cycle sees it gone. A response in C4 whose predecessor is the release candidate
-that retires in the same cycle still sees the predecessor pending and waits.
-Its record is written in that same cycle, too late for the candidate's own
-read, so it is forwarded to the release engine (see below).
+Because ``pending(s)`` clears in C4 and C3 compares with the slots retiring in
+C4, a response to the same line in the next cycle sees its predecessor gone. A
+response in C4 whose predecessor is the release candidate that retires in the
+same cycle still sees the predecessor pending and waits. Its record is written
+in that same cycle, too late for the candidate's own read, so it is forwarded
+to the release engine (see below).
 
 Release engine
 ~~~~~~~~~~~~~~
@@ -132,8 +140,7 @@ retired. It releases the candidate when all of these hold:
 
 * no response bypasses in C4 in this cycle (the bypass has priority, because
   it has no other place to go),
-* no response in C4 waits on the candidate's bank (its buffer write uses the
-  bank in this cycle),
+* no ordered response in C4 writes the candidate's bank in this cycle,
 * the output FIFO has an entry that no credit or response in flight has
   claimed.
 
@@ -142,36 +149,48 @@ data comes out in the next cycle, is registered, and is written into the FIFO
 in the cycle after, so a release reaches the FIFO at the same depth as a
 bypass decided in the same cycle, and the FIFO order is the decision order.
 
-The link memory's read data goes into the engine without a register. Every
-cycle, the engine addresses one record:
+The link memory's read data goes into the engine without a register. The read
+addressed in cycle t returns its data in t+1, and a record written at the same
+edge as a read is not seen by that read (the register file returns the old
+half-word). Every cycle, the engine addresses one record:
 
-1. the candidate's own half-word when its ``linked`` bit is set and it has not
-   yet been followed for 16 releases,
-2. otherwise the next slot of the walk vector in round-robin order.
+1. the candidate's own half-word when its ``linked`` bit is set,
+2. otherwise the first slot of the walk queue.
 
-The record read in the cycle in which the candidate retires decides the next
-candidate: in case 1 it is the candidate's successor, and in case 2 the walk
-slot's successor (the walk slot is then freed). A record written in the
-retiring cycle itself (a response in C4 that waits on the candidate) is
-forwarded from the decision stage, and a walk read made in that cycle is
-discarded. When the candidate has been followed for 16 releases, its record is
-left unread and the slot goes into the walk vector, so that one busy line
-cannot hold the engine. A slot that retires by bypass with ``linked`` set goes
-into the walk vector. When the engine has no candidate, the walk read gives it
-one in the next cycle.
+When the candidate goes, the next candidate comes from, in this order: a record
+written for the candidate in C4 of this cycle (forward F0), a record written
+for it in the cycle before (forward F1, which the read could not see), the
+candidate's own record on the read port, or the walk slot's record. A new
+candidate's ``linked`` bit cannot be looked up in time for the next read
+address, so each record carries a hint bit, the successor's ``linked`` bit at
+the time the record was written. A wrong hint costs one idle read, never a
+record.
+
+Retired slots whose records have not been read wait in a walk queue, served
+oldest first, with its first two entries in registers. A slot that retires by
+bypass with ``linked`` set joins the queue. When the candidate has been
+followed for 16 releases and the walk queue is not empty, the candidate's
+successor is not followed: the slot joins the queue with its record unread,
+and the engine serves the oldest slot in the queue, so that one busy line
+cannot hold the engine. When the queue is empty the engine keeps following.
+
+The record in the link memory is ``{1'b1, hint, 2'b0, successor slot[7:0],
+tag[15:0], status[3:0]}``.
 
 Output stage and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lclk side counts ``owed``, the credits given to the link less the
-responses that have reached C4, and ``used``, the FIFO entries written or
-committed by a C4 bypass or release less those read on the nclk side (the read
-pointer is seen through a synchronizer, which only delays the count's fall).
-The sum never exceeds 64. A release needs ``used + owed < 64``. A credit needs
-``owed < CREDIT_LIMIT`` and ``used + owed < 64``, and is held back while a
-release has waited 16 cycles, while the nclk side is in reset and until the
-credit limit copy is valid. Because the limit is at most 63, a release always
-finds an entry once the FIFO has drained.
+Every credit held by the link and every response on its way into the FIFO
+claims one of the 64 entries, so a bypass always finds room. The lclk side
+counts the claimed entries from the credits given, the responses in the
+pipeline and the FIFO level (whose read pointer is seen through a
+synchronizer, which only delays the count's fall). A release needs an entry
+that nothing has claimed. A credit needs the claimed count below 63, because a
+release and a credit can take an entry in the same cycle, and it is held back
+while the link holds ``CREDIT_LIMIT`` credits, while a release has waited 16
+cycles, while the nclk side is in reset and until the credit limit copy is
+valid. Because the limit is at most 63, a release always finds an entry once
+the FIFO has drained.
 
 Descriptor crossing
 ~~~~~~~~~~~~~~~~~~~

@@ -12,9 +12,13 @@ package rob_pkg;
   localparam int RSP_W = STATUS_W + TAG_W + DATA_W;
   localparam int FIFO_DEPTH = 64;
   localparam int FIFO_PTR_W = 6;
+  localparam int FIFO_MACROS = 9;
+  localparam int FIFO_MACRO_W = 64;
 
   // Descriptor word in the crossing: {ordered, hash, tag}
   localparam int DESC_W = 1 + HASH_W + TAG_W;
+  localparam int DESC_DEPTH = 8;
+  localparam int DESC_PTR_W = 3;
 
   localparam int CREDIT_W = 6;
   localparam int CREDIT_RESET = 48;
@@ -30,5 +34,11 @@ package rob_pkg;
   localparam int CNT_CREDIT_ERROR = 7;
   localparam int CNT_SLOTS_IN_USE = 8;
   localparam int COUNTERS = 9;
+
+  // Ring message fields
+  localparam int RING_HOP_W = 4;
+  localparam int RING_ADDR_W = 8;
+  localparam int RING_DATA_W = 32;
+  localparam int CLASSES = 16;
 
 endpackage

@@ -1,0 +1,224 @@
+// Descriptor crossing from nclk to lclk
+//
+// Descriptors enter a two-entry intake register, so that noc_desc_ready can
+// come from a flop. The head is classified with the nclk copy of the class
+// map and moves into an 8-deep flop FIFO with Gray pointers once there is
+// room and, if it is ordered, a slot can be reserved for it. Reservations
+// are counted in nclk and returned from lclk through a Gray counter that
+// steps at most once per lclk cycle, so the lclk side queues its returns.
+module rob_desc_cross
+  import rob_pkg::*;
+#(
+  parameter int SLOTS = 256
+) (
+  // NoC side
+  input  logic                  nclk,
+  input  logic                  nclk_reset,
+  input  logic                  nclk_flush,
+  input  logic [CLASSES-1:0]    class_map,
+  input  logic                  class_map_valid,
+  input  logic                  accept,
+  input  logic [TAG_W-1:0]      noc_tag,
+  input  logic [CLASS_W-1:0]    noc_class,
+  input  logic [HASH_W-1:0]     noc_hash,
+  output logic                  intake_ready,
+
+  // Link side
+  input  logic                  lclk,
+  input  logic                  lclk_reset,
+  input  logic                  lclk_flush,
+  output logic                  desc_valid,
+  input  logic                  desc_pop,
+  output logic [TAG_W-1:0]      desc_tag,
+  output logic                  desc_ordered,
+  output logic [HASH_W-1:0]     desc_hash,
+  input  logic [1:0]            resv_return
+);
+
+  localparam int INTAKE_W = HASH_W + CLASS_W + TAG_W;
+  localparam int COUNT_W = SLOT_W + 1;
+
+  // Intake register
+  logic [INTAKE_W-1:0]     intake [2];
+  logic [1:0]              intake_count;
+  logic [1:0]              intake_count_next;
+  logic [1:0]              write_index;
+  logic [TAG_W-1:0]        head_tag;
+  logic [CLASS_W-1:0]      head_class;
+  logic [HASH_W-1:0]       head_hash;
+  logic                    head_ordered;
+  logic                    push;
+
+  // Crossing FIFO
+  logic [DESC_W-1:0]       memory [DESC_DEPTH];
+  logic [DESC_PTR_W:0]     write_binary;
+  logic [DESC_PTR_W:0]     write_binary_next;
+  logic [DESC_PTR_W:0]     write_gray;
+  logic [DESC_PTR_W:0]     write_gray_seen;
+  logic [DESC_PTR_W:0]     read_binary;
+  logic [DESC_PTR_W:0]     read_binary_next;
+  logic [DESC_PTR_W:0]     read_gray;
+  logic [DESC_PTR_W:0]     read_gray_seen;
+  logic                    full;
+  logic                    pop;
+
+  // Slot reservation
+  logic [COUNT_W-1:0]      reserved_count;
+  logic [COUNT_W-1:0]      returned_gray_seen;
+  logic [COUNT_W-1:0]      returned_binary_seen;
+  logic [COUNT_W-1:0]      returned_count_seen;
+  logic [COUNT_W-1:0]      outstanding;
+  logic                    slot_free;
+  logic [COUNT_W-1:0]      return_backlog;
+  logic [COUNT_W-1:0]      returns_waiting;
+  logic                    return_step;
+  logic [COUNT_W-1:0]      returned_binary;
+  logic [COUNT_W-1:0]      returned_binary_next;
+  logic [COUNT_W-1:0]      returned_gray;
+
+  // Head classification, nclk
+  assign head_tag = intake[0][TAG_W-1:0];
+  assign head_class = intake[0][TAG_W +: CLASS_W];
+  assign head_hash = intake[0][TAG_W + CLASS_W +: HASH_W];
+  assign head_ordered = class_map[head_class];
+
+  // Reservation check
+  always_comb begin
+    for (int i = 0; i < COUNT_W; i++)
+      returned_binary_seen[i] = ^(returned_gray_seen >> i);
+  end
+
+  assign outstanding = reserved_count - returned_count_seen;
+  assign slot_free = outstanding < COUNT_W'(SLOTS);
+
+  assign full = write_gray == {~read_gray_seen[DESC_PTR_W:DESC_PTR_W-1], read_gray_seen[DESC_PTR_W-2:0]};
+  assign push = intake_count != 2'd0 && class_map_valid && !full && (!head_ordered || slot_free);
+
+  // Intake
+  assign intake_count_next = intake_count + {1'b0, accept} - {1'b0, push};
+  assign write_index = intake_count - {1'b0, push};
+
+  always_ff @(posedge nclk) begin
+    if (nclk_flush)
+      intake_count <= '0;
+    else
+      intake_count <= intake_count_next;
+  end
+
+  always_ff @(posedge nclk) begin
+    if (push)
+      intake[0] <= intake[1];
+    if (accept && write_index == 2'd0)
+      intake[0] <= {noc_hash, noc_class, noc_tag};
+    if (accept && write_index == 2'd1)
+      intake[1] <= {noc_hash, noc_class, noc_tag};
+  end
+
+  // Ready stays low through the reset and until the class map copy is back
+  always_ff @(posedge nclk) begin
+    if (nclk_reset || nclk_flush)
+      intake_ready <= 1'b0;
+    else
+      intake_ready <= class_map_valid && intake_count_next != 2'd2;
+  end
+
+  // FIFO write
+  assign write_binary_next = write_binary + 1'b1;
+
+  always_ff @(posedge nclk) begin
+    if (nclk_flush) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else if (push) begin
+      write_binary <= write_binary_next;
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge nclk) begin
+    if (push)
+      memory[write_binary[DESC_PTR_W-1:0]] <= {head_ordered, head_hash, head_tag};
+  end
+
+  always_ff @(posedge nclk) begin
+    if (nclk_flush)
+      reserved_count <= '0;
+    else if (push && head_ordered)
+      reserved_count <= reserved_count + 1'b1;
+  end
+
+  // The converted count is registered, which only delays a return by a cycle
+  always_ff @(posedge nclk) begin
+    if (nclk_flush)
+      returned_count_seen <= '0;
+    else
+      returned_count_seen <= returned_binary_seen;
+  end
+
+  // The nclk copies of lclk pointers are cleared through the flush, so they
+  // read zero when it ends even if lclk cleared its pointers late in it.
+  rob_sync #(.WIDTH(DESC_PTR_W + 1)) u_read_pointer_sync (
+    .clk   (nclk),
+    .reset (nclk_flush),
+    .d     (read_gray),
+    .q     (read_gray_seen)
+  );
+
+  rob_sync #(.WIDTH(COUNT_W)) u_return_sync (
+    .clk   (nclk),
+    .reset (nclk_flush),
+    .d     (returned_gray),
+    .q     (returned_gray_seen)
+  );
+
+  // FIFO read, lclk
+  rob_sync #(.WIDTH(DESC_PTR_W + 1)) u_write_pointer_sync (
+    .clk   (lclk),
+    .reset (lclk_reset),
+    .d     (write_gray),
+    .q     (write_gray_seen)
+  );
+
+  assign desc_valid = read_gray != write_gray_seen;
+  assign {desc_ordered, desc_hash, desc_tag} = memory[read_binary[DESC_PTR_W-1:0]];
+  assign pop = desc_pop && desc_valid && !lclk_reset;
+
+  // The lclk pointers and the return counter are cleared only once the nclk
+  // side is flushing, so that nclk never acts on a pointer jump.
+  assign read_binary_next = read_binary + 1'b1;
+
+  always_ff @(posedge lclk) begin
+    if (lclk_flush) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (pop) begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  // Reservation returns
+  assign returns_waiting = return_backlog + (lclk_reset ? COUNT_W'(0) : COUNT_W'(resv_return));
+  assign return_step = returns_waiting != '0;
+  assign returned_binary_next = returned_binary + 1'b1;
+
+  always_ff @(posedge lclk) begin
+    if (lclk_flush) begin
+      return_backlog <= '0;
+      returned_binary <= '0;
+      returned_gray <= '0;
+    end else begin
+      return_backlog <= returns_waiting - {{(COUNT_W-1){1'b0}}, return_step};
+      if (return_step) begin
+        returned_binary <= returned_binary_next;
+        returned_gray <= returned_binary_next ^ (returned_binary_next >> 1);
+      end
+    end
+  end
+
+  // Checks
+  a_reservations: assert property (@(posedge nclk) disable iff (nclk_flush || nclk_reset) outstanding <= COUNT_W'(SLOTS));
+  a_intake_room: assert property (@(posedge nclk) disable iff (nclk_flush || nclk_reset) !(accept && intake_count == 2'd2));
+  a_pop_valid: assert property (@(posedge lclk) disable iff (lclk_reset) !desc_pop || desc_valid);
+
+endmodule
