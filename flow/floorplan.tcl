@@ -1,0 +1,322 @@
+# Floorplan of rob: outline, macro rows, fences, pins and taps
+
+source [file dirname [info script]]/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_verilog $::env(SYNTH_NETLIST)
+link_design rob_top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# netlist area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline. The die is held at 2.2:1 and the core, a fixed margin inside it, is sized so that
+# cells and macros fill 62% of it: (2.2 h - 2 m)(h - 2 m) = area / 0.62, solved for the die height h.
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+set m2 [expr {2 * $core_margin}]
+set a $outline_ratio
+set b [expr {-$m2 * ($outline_ratio + 1)}]
+set c [expr {$m2 * $m2 - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set core_width [expr {round(($outline_ratio * $die_height - $m2) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - $m2) / $row_height) * $row_height}]
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+set die_width [expr {$x1 + $core_margin}]
+set die_height [expr {$y1 + $core_margin}]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $x0 $y0 $x1 $y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: utilization %.2f%%, die ratio %.4f" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {$die_width / $die_height}]]
+
+# macros by master, in name order
+proc macros_of {master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc place_fixed_macro {name x y orient} {
+  set x [snap_up [expr {$x - $::x0}] $::site_width]
+  set y [snap_up [expr {$y - $::y0}] $::row_height]
+  place_macro -macro_name $name -location [list [expr {$::x0 + $x}] [expr {$::y0 + $y}]] -orientation $orient
+  set inst [$::block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro %-40s %-18s %-2s %8.3f %8.3f %8.3f %8.3f" $name [[$inst getMaster] getName] \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  return $box
+}
+
+# Keep-outs are hard placement blockages with no rows under them, so that no tap lands there.
+set keep_outs {}
+proc keep_out {x_low y_low x_high y_high} {
+  set box [lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $::dbu)}}]
+  odb::dbBlockage_create $::block {*}$box
+  lappend ::keep_outs $box
+}
+
+proc cut_rows {x_low y_low x_high y_high} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y_low || [$box yMin] >= $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x_low - $row_x0) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_x [expr {$row_x0 + (($x_high - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($row_x1 - $east_x) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $::block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
+set fifo_macros [macros_of fakeregfile_64x64]
+set buffer_macros [macros_of fakeram7_64x256]
+set link_macros [macros_of fakeregfile_128x64]
+if {[llength $fifo_macros] != 9 || [llength $buffer_macros] != 8 || [llength $link_macros] != 1} {
+  error "expected 9 FIFO, 8 buffer and 1 link memory macros, found\
+    [llength $fifo_macros], [llength $buffer_macros] and [llength $link_macros]"
+}
+
+# Every macro has its pins on its west edge, and no macro may be turned. Pairs are mirrored (MY, R0)
+# so that both pin edges face one channel that stays free of cells.
+
+# FIFO row, flush with the south edge, between the NoC pins (west) and the link pins (east)
+set fifo_master [[ord::get_db] findMaster fakeregfile_64x64]
+set fifo_width [um [$fifo_master getWidth]]
+set fifo_height [um [$fifo_master getHeight]]
+set fifo_pairs [expr {[llength $fifo_macros] / 2}]
+set fifo_row_width [expr {$fifo_pairs * (2 * $fifo_width + $fifo_channel) + $fifo_width + $fifo_channel / 2}]
+
+# The row splits the south edge so that both pin groups get the same pitch.
+set noc_pins 0
+set link_pins 0
+set pin_file [open $::env(PIN_ORDER)]
+set pin_lines [split [read $pin_file] \n]
+close $pin_file
+foreach line $pin_lines {
+  if {[lindex $line 0] eq "south" && [lindex $line 1] eq "noc"} {
+    incr noc_pins
+  } elseif {[lindex $line 0] eq "south" && [lindex $line 1] eq "link"} {
+    incr link_pins
+  }
+}
+set fifo_x0 [expr {$x0 + ($core_width - $fifo_row_width) * $noc_pins / double($noc_pins + $link_pins)}]
+set x $fifo_x0
+for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
+  set west [place_fixed_macro [lindex $fifo_macros [expr {2 * $pair}]] $x $y0 MY]
+  set east [place_fixed_macro [lindex $fifo_macros [expr {2 * $pair + 1}]] \
+    [expr {[um [$west xMax]] + $fifo_channel}] $y0 R0]
+  keep_out [um [$west xMax]] $y0 [um [$east xMin]] [expr {$y0 + $fifo_height}]
+  set x [um [$east xMax]]
+}
+set last [place_fixed_macro [lindex $fifo_macros end] $x $y0 MY]
+set fifo_x1 [expr {[um [$last xMax]] + $fifo_channel / 2}]
+keep_out [um [$last xMax]] $y0 $fifo_x1 [expr {$y0 + $fifo_height}]
+
+# Buffer row across the whole core above the south band, bank pairs (MY, R0) back to back.
+# The channels take all the width that the macros leave, less what snapping to sites may cost,
+# so no sliver of rows stays at the ends.
+set buffer_master [[ord::get_db] findMaster fakeram7_64x256]
+set buffer_width [um [$buffer_master getWidth]]
+set buffer_height [um [$buffer_master getHeight]]
+set buffer_pairs [expr {[llength $buffer_macros] / 2}]
+set buffer_count [llength $buffer_macros]
+set buffer_channel [snap_down [expr {($core_width - $buffer_count * ($buffer_width + $site_width)) / $buffer_pairs}] \
+  $site_width]
+if {$buffer_channel < $pin_channel_min} {
+  error "core width $core_width um leaves buffer channels of $buffer_channel um"
+}
+set buffer_y [expr {$y0 + $south_band_height}]
+set x $x0
+for {set pair 0} {$pair < $buffer_pairs} {incr pair} {
+  set west [place_fixed_macro [lindex $buffer_macros [expr {2 * $pair}]] $x $buffer_y MY]
+  set east [place_fixed_macro [lindex $buffer_macros [expr {2 * $pair + 1}]] \
+    [expr {[um [$west xMax]] + $buffer_channel}] $buffer_y R0]
+  keep_out [um [$west xMax]] $buffer_y [um [$east xMin]] [um [$east yMax]]
+  set x [um [$east xMax]]
+}
+set buffer_bottom [um [$east yMin]]
+set buffer_top [um [$east yMax]]
+
+# Link memory on the buffer row at mid-width, pins west toward the release engine
+set link_x [expr {$x0 + $core_width / 2}]
+set link_box [place_fixed_macro [lindex $link_macros 0] $link_x $buffer_top R0]
+keep_out [expr {[um [$link_box xMin]] - $link_pin_channel}] [um [$link_box yMin]] \
+  [um [$link_box xMin]] [um [$link_box yMax]]
+
+puts [format "bands: south %.2f um, buffer row %.2f to %.2f um, north %.2f um; channels FIFO %.2f, buffer %.2f um" \
+  [expr {$buffer_bottom - $y0}] [expr {$buffer_bottom - $y0}] [expr {$buffer_top - $y0}] [expr {$y1 - $buffer_top}] \
+  $fifo_channel $buffer_channel]
+
+# Fences. Legalization keeps every other cell out of a region, so each box is sized to its own
+# registers at a set density.
+proc fence_members {patterns} {
+  set insts {}
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend insts $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        break
+      }
+    }
+  }
+  if {[llength $insts] == 0} {
+    error "no instance matches $patterns"
+  }
+  return [list $insts $area]
+}
+
+proc make_fence {name insts area x_low y_low x_high y_high} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $::dbu)}}]
+  foreach inst $insts {
+    $region addInst $inst
+  }
+  puts [format "fence %s: %d cells, %.1f um2, box %.2f %.2f %.2f %.2f" $name [llength $insts] $area \
+    $x_low $y_low $x_high $y_high]
+}
+
+# The release decision's registers sit in one box west of the link memory's pin channel, which
+# keeps them on one clock branch and short of the pending vector's readers.
+lassign [fence_members $release_cluster_patterns] cluster_insts cluster_area
+set link_top [um [$link_box yMax]]
+set cluster_side [expr {sqrt($cluster_area / $fence_density)}]
+set cluster_height [expr {min([snap $cluster_side $row_height], $link_top - $buffer_top)}]
+set cluster_width [snap [expr {$cluster_area / $fence_density / $cluster_height}] $site_width]
+set cluster_x1 [expr {[um [$link_box xMin]] - $link_pin_channel}]
+make_fence release_cluster $cluster_insts $cluster_area [expr {$cluster_x1 - $cluster_width}] $buffer_top \
+  $cluster_x1 [expr {$buffer_top + $cluster_height}]
+
+# The FIFO read pointer follows noc_rsp_ready within the same nclk cycle, so it and the read clock
+# gate sit west of the FIFO row, at the NoC group's end of the south edge.
+lassign [fence_members $noc_read_patterns] read_insts read_area
+set read_side [snap [expr {sqrt($read_area / $fence_density)}] $row_height]
+set read_x1 [expr {$fifo_x0 - $macro_halo}]
+set read_x0 [snap [expr {$read_x1 - $read_area / $fence_density / $read_side}] $site_width]
+make_fence noc_read $read_insts $read_area $read_x0 $y0 $read_x1 [expr {$y0 + $read_side}]
+
+# Pins, in the order of the pin-order file, spread evenly over each group's stretch of its edge
+set pin_spans [dict create \
+  {south noc} [list $x0 $fifo_x0] \
+  {south link} [list $fifo_x1 $x1] \
+  {west ring} [list $buffer_top $y1] \
+  {east ring} [list $buffer_top $y1] \
+  {north test} [list $x0 $x1]]
+set pin_groups [dict create]
+foreach line $pin_lines {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  if {[llength $line] != 3} {
+    error "pin order line not understood: $line"
+  }
+  lassign $line edge group port
+  if {[$block findBTerm $port] eq "NULL"} {
+    error "pin order names $port, which rob_top lacks"
+  }
+  dict lappend pin_groups [list $edge $group] $port
+}
+if {[llength [$block getBTerms]] != [llength [concat {*}[dict values $pin_groups]]]} {
+  error "the pin order file and rob_top have different ports"
+}
+set track_pitch 0.048
+set track_offset 0.012
+# half the length of a pin of the least area, which is centred this far inside the die
+set pin_inset 0.036
+dict for {key ports} $pin_groups {
+  lassign $key edge group
+  lassign [dict get $pin_spans $key] low high
+  set step [expr {($high - $low) / [llength $ports]}]
+  set position [expr {$low + $step / 2}]
+  foreach port $ports {
+    set track [expr {$track_offset + round(($position - $track_offset) / $track_pitch) * $track_pitch}]
+    switch $edge {
+      south { set location [list $track $pin_inset] }
+      north { set location [list $track [expr {$die_height - $pin_inset}]] }
+      west { set location [list $pin_inset $track] }
+      east { set location [list [expr {$die_width - $pin_inset}] $track] }
+    }
+    set layer [expr {$edge in {south north} ? $pin_layer_vertical : $pin_layer_horizontal}]
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+  puts [format "pins: %-5s %-5s %4d from %.2f to %.2f um, pitch %.3f um" $edge $group [llength $ports] $low $high $step]
+}
+
+# taps, with rows kept clear of the macros by the halo and of the keep-outs
+foreach box $keep_outs {
+  cut_rows {*}$box
+}
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_stage floorplan

@@ -1,0 +1,113 @@
+# Layout stages of rob, included by the top Makefile after the synthesis rules
+
+# tools
+# tools/tools.mk gives the place-and-route command; the default here serves a checkout without it.
+PNR_THREADS ?= 8
+place_and_route ?= openroad -threads $(PNR_THREADS) -no_splash -no_init -exit $(1)
+# The router draws no pictures, so the picture comes from OpenROAD's GUI, off screen, reading the placed DEF.
+draw_layout ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init $(1)
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT := $(BUILD)/layout
+PIN_ORDER := flow/pin_order.txt
+LAYOUT_SETTINGS := flow/settings.tcl
+LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch place
+PLACED_DEF := $(LAYOUT)/placed.def
+PLACED_TIMING := $(LAYOUT)/reports/placed_slack.txt
+PLACED_IMAGE := $(LAYOUT)/placed.png
+
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT) LAYOUT_THREADS=$(PNR_THREADS) \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) PIN_ORDER=$(PIN_ORDER) FUNC_SDC=$(FUNC_SDC)
+
+# $(call run_layout,NAME,SCRIPT,EXTRA_ENV) runs one script with its log in the layout folder and
+# prints its wall time; on a failure the end of the log is shown.
+define run_layout
+	@mkdir -p $(LAYOUT)/reports
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	if $(layout_env) $(3) $(call place_and_route,$(2)) > $(LAYOUT)/$(1).log 2>&1; then \
+		echo "layout: $(1) took $$(( $$(date +%s) - start )) s at $(PNR_THREADS) threads" | tee -a $(LAYOUT)/$(1).log; \
+	else \
+		tail -n 30 $(LAYOUT)/$(1).log; exit 1; \
+	fi
+endef
+
+# stage inputs, beside each stage's own script and the settings
+floorplan_inputs := $(SYNTH_NETLIST) $(PIN_ORDER)
+pdn_inputs := $(LAYOUT)/floorplan.odb
+scan_swap_inputs := $(LAYOUT)/pdn.odb
+global_place_inputs := $(LAYOUT)/scan_swap.odb $(CONSTRAINTS)
+scan_stitch_inputs := $(LAYOUT)/global_place.odb $(CONSTRAINTS)
+place_inputs := $(LAYOUT)/scan_stitch.odb $(CONSTRAINTS)
+
+# Each stage reads the database of the one before and writes its own. Its stamp holds the sha256 of
+# its inputs, so a stage runs again only when the content of one of them has changed.
+define layout_stage
+$(LAYOUT)/$(1).sha256: $$($(1)_inputs) FORCE
+	$$(call content_stamp,$$@,$$($(1)_inputs) flow/$(1).tcl $(LAYOUT_SETTINGS),$$(PNR_VERSION) $$(PNR_THREADS))
+
+$(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).sha256
+	$$(call run_layout,$(1),flow/$(1).tcl)
+endef
+$(foreach stage,$(filter-out place,$(LAYOUT_STAGES)),$(eval $(call layout_stage,$(stage))))
+
+$(LAYOUT)/place.sha256: $(place_inputs) FORCE
+	$(call content_stamp,$@,$(place_inputs) flow/place.tcl $(LAYOUT_SETTINGS),$(PNR_VERSION) $(PNR_THREADS))
+
+$(LAYOUT)/place.odb $(PLACED_DEF) &: $(LAYOUT)/place.sha256
+	$(call run_layout,place,flow/place.tcl)
+
+# placed timing, both modes at the slow corner
+$(LAYOUT)/place_timing.sha256: $(LAYOUT)/place.odb $(CONSTRAINTS) FORCE
+	$(call content_stamp,$@,$(LAYOUT)/place.odb $(CONSTRAINTS) flow/place_timing.tcl $(LAYOUT_SETTINGS),$(PNR_VERSION))
+
+$(PLACED_TIMING): $(LAYOUT)/place_timing.sha256
+	$(call run_layout,place_timing_func,flow/place_timing.tcl,MODE=func MODE_SDC=$(FUNC_SDC))
+	$(call run_layout,place_timing_shift,flow/place_timing.tcl,MODE=shift MODE_SDC=$(SHIFT_SDC))
+	@cat $(LAYOUT)/reports/placed_slack_func.txt $(LAYOUT)/reports/placed_slack_shift.txt > $@
+	@cat $@
+
+.PHONY: floorplan power-grid place layout-image pin-order floorplan-check-bad
+floorplan: $(LAYOUT)/floorplan.odb
+power-grid: $(LAYOUT)/pdn.odb
+place: $(PLACED_DEF) $(PLACED_TIMING)
+
+layout-image: $(PLACED_IMAGE)
+$(PLACED_IMAGE): $(PLACED_DEF) flow/layout_image.tcl
+	@echo "layout: picture"
+	@$(layout_env) IMAGE=$(abspath $@) IMAGE_WIDTH=640 $(call draw_layout,flow/layout_image.tcl) \
+		> $(LAYOUT)/layout_image.log 2>&1
+	@test -s $@ || { tail -n 20 $(LAYOUT)/layout_image.log; exit 1; }
+
+# The pin-order file is committed; this target writes it anew from its generator.
+pin-order:
+	tclsh flow/make_pin_order.tcl $(PIN_ORDER)
+
+# floorplan check
+# The committed pin order must be what its generator writes, and the bad case must fail with the
+# faults it was made with, before the placed design is checked.
+FLOORPLAN_CHECK_BAD := tests/cases/floorplan_bad
+check_floorplan = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --settings $(LAYOUT_SETTINGS)
+FLOORPLAN_CHECK = $(MAKE) -s pin-order-current floorplan-check-bad && \
+	$(check_floorplan) --def $(PLACED_DEF) --pin-order $(PIN_ORDER) --chains
+
+.PHONY: pin-order-current
+pin-order-current:
+	@mkdir -p $(LAYOUT)
+	@tclsh flow/make_pin_order.tcl $(LAYOUT)/pin_order.txt
+	@cmp -s $(LAYOUT)/pin_order.txt $(PIN_ORDER) \
+		|| { echo "$(PIN_ORDER) differs from what flow/make_pin_order.tcl writes"; exit 1; }
+	@echo "pin order: $(PIN_ORDER) is what its generator writes"
+
+floorplan-check-bad:
+	@mkdir -p $(LAYOUT)
+	@if $(check_floorplan) --def $(FLOORPLAN_CHECK_BAD)/placed.def --pin-order $(FLOORPLAN_CHECK_BAD)/pin_order.txt \
+		> $(LAYOUT)/floorplan_bad.log 2>&1; then \
+		cat $(LAYOUT)/floorplan_bad.log; echo "floorplan check: the bad case passed"; exit 1; \
+	fi
+	@for fault in $$(cat $(FLOORPLAN_CHECK_BAD)/faults.txt); do \
+		grep -q "FAIL $$fault" $(LAYOUT)/floorplan_bad.log \
+			|| { cat $(LAYOUT)/floorplan_bad.log; echo "floorplan check: the bad case did not fail on $$fault"; exit 1; }; \
+	done
+	@echo "floorplan check: the bad case fails as it should:"
+	@grep FAIL $(LAYOUT)/floorplan_bad.log

@@ -1,0 +1,106 @@
+# Layout settings shared by every stage of rob
+
+set platform_dir $::env(PLATFORM_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(LAYOUT_THREADS)
+
+proc read_stage {name} {
+  read_db $::layout_dir/$name.odb
+}
+
+proc write_stage {name} {
+  write_db $::layout_dir/$name.odb
+}
+
+# views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# slow corner, SS 0.63 V 100 C
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach kind {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $kind $vt]
+  }
+}
+lappend slow_libs {*}$macro_libs
+
+proc read_slow_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# wire estimates
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# floorplan
+set site_name asap7sc7p5t
+set core_utilization 0.62
+set outline_ratio 2.2
+set core_margin 2.16
+set south_band_height 34.0
+set fifo_channel 10.0
+set pin_channel_min 10.0
+set link_pin_channel 3.0
+set macro_halo 1.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# fences
+set fence_density 0.5
+
+# Release decision registers, kept in one box beside the link memory: the pending vector, the
+# arrival's match vector, the decision's C4 stage, the retiring slot, and the release candidate
+# that a grant retires. A pattern may match nothing while the RTL changes.
+set release_cluster_patterns {
+  *u_depcheck?pending_q* *u_depcheck?c3_match* *u_depcheck?c4_pred* *u_depcheck?c4_slot*
+  *u_depcheck?c4_valid* *u_depcheck?c4_hit* *u_depcheck?retire_slot_q* *u_depcheck?retire_valid_q*
+  *u_release?cand_slot_q* *u_release?cand_valid_q* *u_release?cand_onehot_q* *u_release?cand_high_q*
+  *u_release?cand_low_q*
+}
+
+# NoC read side of the response FIFO (read pointer and read clock gate), kept beside the NoC pins
+# whose ready it follows
+set noc_read_patterns {
+  *u_rsp_fifo?read_binary??[0-9]* *u_rsp_fifo?read_gray??[0-9]* *u_rsp_fifo?read_done* *u_rsp_fifo?u_read_gate?*
+}
+
+# scan
+set scan_chains 16
+# first registers of the rob_sync wrappers, named meta in every instance
+set synchronizer_first_stage_patterns {*_sync?meta*}
+
+# placement
+set place_density 0.65
+
+# Repair may not pick the weak cells, and sizes the clock gates no further. The scan flops are free
+# to grow, since every size of SDFH has the same pins.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+
+# The specification's share of SLVT cells is small, and timing-driven global placement would spend
+# it all on paths that need none, so SLVT is kept for setup repair after placement.
+set slvt_cells {*_ASAP7_75t_SL}
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
