@@ -1,0 +1,88 @@
+# Tongatapu-ROB, level rob
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+BUILD := build/rob
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/rob.toml
+SIGNOFF_JOBS := 4
+
+# sources
+# The file list comes from design.json. The macro models serve simulation only; synthesis takes the
+# macros from their Liberty.
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(filter-out rtl/macros/%,$(DESIGN_FILES))
+FUNC_SDC := constraints/rob_func.sdc
+SHIFT_SDC := constraints/rob_shift.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*))
+SYNTH_NETLIST := $(BUILD)/synth/synth.v
+
+# content stamps
+# $(call content_stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the sha256 of the files and the
+# settings differs from the one it holds. A stage whose target depends on the stamp is then rebuilt
+# when the content of its inputs changes, whatever their dates.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); printf '%s\n' '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_FLAVOURS))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
+	@echo "synthesis of rob_top ($(SYNTH_FLAVOURS), $(SYNTH_THREADS) threads)"
+	@$(call synthesize,$(BUILD)/synth,$(FUNC_SDC),$(RTL)) > $(BUILD)/synth/synth.log 2>&1 \
+		|| { grep -E '^(ERROR|Warning: \[SDC)' $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(BUILD)/synth/synth.log || true
+	@cat $(BUILD)/synth/cell_count.rpt
+
+# layout
+# flow/layout.mk defines the layout stages (place and later) on top of the synthesized netlist.
+include flow/layout.mk
+
+PLACED_DEF ?= $(BUILD)/layout/placed.def
+PLACED_TIMING ?= $(BUILD)/layout/reports/placed_slack.txt
+
+.PHONY: print-%
+print-%:
+	@echo '$($*)'
+
+# checks
+.PHONY: bench mutants model early early-synth floorplan-check ci
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff-mutants
+
+model:
+	$(MAKE) -C model
+
+early: place
+	@test -f $(PLACED_DEF) || { echo "no placed DEF at $(PLACED_DEF)"; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff-early
+
+early-synth: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(SYNTH_NETLIST) --out build/signoff-early-synth
+
+# The check itself belongs to the layout flow, which names it in FLOORPLAN_CHECK.
+floorplan-check: place
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "flow/layout.mk defines no FLOORPLAN_CHECK"; exit 1; }
+	$(FLOORPLAN_CHECK)
+
+ci:
+	.ci/run
