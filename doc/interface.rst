@@ -3,7 +3,8 @@ Tongatapu-ROB interface
 
 This is what the block ``rob_top`` shows at its ports and registers. It is
 written so that a testbench can be built from it alone. Sizes are given for the
-default ``SLOTS`` of 256.
+default ``SLOTS`` of 188. The block holds at most ``SLOTS`` ordered reads in
+flight.
 
 Ports
 -----

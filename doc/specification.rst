@@ -245,6 +245,29 @@ reset is replaced within one handshake. The counters live in lclk. A third
 handshake, also repeating, copies all of them at one lclk edge into a holding
 register and from there into rclk, where ring reads find them.
 
+Size
+----
+
+The slot count ``SLOTS`` moves the size most, because the slot table, the
+tracker's compares and the release engine's per-slot state grow with it. The
+buffer and the link memory are indexed by slot, so the 18 macros hold at most
+256 slots, and ``SLOTS`` may be any multiple of 4 from 64 to 256. Synthesis at
+the slow corner gave these counts (run record Synthesis run 1):
+
+======= ============== ===================
+SLOTS   Cells          Area with macros
+======= ============== ===================
+256     100,048        28,700 um2
+224     90,929         27,368 um2
+192     81,144         25,974 um2
+188     80,024         25,804 um2
+======= ============== ===================
+
+Each slot costs about 306 cells. We set ``SLOTS`` to 188, the multiple of 4
+that comes nearest the planned 80,000 cells. Note that the count includes the
+18 macros and the clock gates, and that scan, the clock trees and repair add
+to it after synthesis.
+
 Memories
 --------
 

@@ -8,7 +8,7 @@
 module rob_top
   import rob_pkg::*;
 #(
-  parameter int SLOTS = 256
+  parameter int SLOTS = 188
 ) (
   input  logic                    lclk,
   input  logic                    nclk,
