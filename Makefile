@@ -61,7 +61,11 @@ print-%:
 	@echo '$($*)'
 
 # checks
-.PHONY: bench mutants model early early-synth floorplan-check ci
+.PHONY: check bench mutants model early early-synth floorplan-check ci
+
+# The project's test command: the lock, the design description, every bench run and the mutants.
+check:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-check
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench

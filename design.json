@@ -79,8 +79,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=chains +seed=1",
+      "+test=collide +seed=1",
+      "+test=exhaust +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=resets_noc +seed=1",
+      "+test=resets_link +seed=1",
+      "+test=ring +seed=1",
+      "+test=starvation +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": null,

@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second review of the plan worked six more
+cases. Each finding below has the case that fails, its severity, the fix taken
+and the test or run that would fail if the fix were undone. Bench runs are
+named by their ``+test`` plusarg (see the testbench's test plan).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Reads Z, A, B to one line in slots 0, 1, 5. A is the release
+       candidate and loses the FIFO port to a bypass. B links behind A in the
+       next cycle and writes A's bank, and A then retires with a record read
+       before B's link, so B is never released.
+     - serious
+     - The link record is read unregistered in the retiring cycle, a link
+       written in that cycle is forwarded, and a ``linked`` flop per slot is
+       the record's valid bit.
+     - Release-pipeline model (and its counterexample with the old rule);
+       bench run ``collide``; RTL assertion that no waiting slot is left
+       behind once its predecessor's record has been read or forwarded.
+   * - S2
+     - A chain of four responses returned in reverse order leaves one per two
+       cycles.
+     - serious
+     - Unregistered record read, so one hop per cycle, and a walk-vector read
+       during a release, so moving between lines costs no cycle.
+     - Bench run ``chains`` (fails below one response per cycle along a
+       chain); ``FIGURE rsp_per_cycle`` of the workload.
+   * - S3
+     - A reset of nclk alone restarted the credit count while the link kept
+       its credits, so the link could hold 83 credits for 64 entries.
+     - serious
+     - Only ``lrst_n``, shared with the link, resets the credit count.
+       ``nrst_n`` flushes nothing, and credits are withheld during it.
+     - Bench runs ``resets_noc`` and ``resets_link`` (the link model asserts
+       it never holds more than the limit; the NoC model checks that nothing
+       is lost).
+   * - S4
+     - A reset returned the class map copy to its reset value while the ring
+       node kept the written map.
+     - serious
+     - The copy lives in nclk and is reloaded from the ring node after
+       ``nrst_n``, and ``noc_desc_ready`` stays low until it has landed.
+     - Bench run ``resets_noc`` (class map written, ``nrst_n`` alone,
+       descriptors from the first cycle).
+   * - S5
+     - The buffer macros cannot face south, since eight turned macros need
+       374 um.
+     - serious
+     - The buffer macros stay unturned, each bank pair mirrored around one
+       shared pin channel.
+     - Floorplan check in CI (orientation, pin channels); global route of the
+       placed design without overflow at the channels.
+   * - S6
+     - 510 ps of logic per stage left no room for the clock, and the release
+       decision fails first.
+     - serious
+     - A budget of about 450 ps per stage with the clock counted, and the
+       release decision's registers in one cluster.
+     - Placed timing at the slow corner within 5% of the period, with the
+       release decision's worst path in the run record.
+   * - M1
+     - Unordered descriptors waited on a full tracker.
+     - minor
+     - Classification before the crossing, and slots reserved only for
+       ordered descriptors.
+     - Bench run ``exhaust``.
+   * - M2
+     - Handshakes stayed open in the cycle a reset arrives.
+     - minor
+     - Each port handshake is gated at once by the reset of its own
+       neighbor. A reset of the other side reaches it only on its own clock
+       edge (second review, case 1).
+     - Bench runs ``resets_noc``, ``resets_link`` and ``mixed`` (resets
+       asserted while a transfer is offered, and port monitors that allow a
+       change only at a clock edge or at the neighbor's own reset).
+   * - M3
+     - Taking the lowest retired slot let a high slot wait for ever.
+     - minor
+     - Retired slots are served oldest first from a walk queue, and a chain
+       is followed for at most 16 releases while others wait.
+     - RTL assertion bounding the time in the walk queue, exercised by the
+       workload and by the bench run ``starvation``.
+   * - M4
+     - The datapath flop count was 2,800 low.
+     - minor
+     - Size table corrected.
+     - First synthesis count in the run records.
+   * - M5
+     - Port budgets left out the derate on the port register's clock.
+     - minor
+     - Inside-the-block budgets of about 310, 250 and 255 ps.
+     - Placed port timing in the run records.
+   * - M6
+     - The macros' Liberty charges 1.345 pJ on every clock edge, more than the
+       stated macro power.
+     - minor
+     - A clock gate on each buffer bank, each FIFO port and the link memory,
+       open only on access.
+     - Sign-off power and IR reports with the power charged to each macro
+       (not run yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``lrst_n`` alone, just before an nclk edge, pulled ``noc_desc_ready``
+       low asynchronously inside the running NoC's setup window.
+     - serious
+     - The flush reaches nclk through a plain two-stage synchronizer, so the
+       NoC handshakes change only on nclk edges, and a four-phase handshake
+       keeps lclk in reset until the nclk side has left its flush.
+     - Bench run ``resets_link`` (lrst_n 10 ps before an nclk edge with a
+       descriptor offered; port monitor).
+   * - R2
+     - ``nrst_n`` flushed a descriptor still in the crossing and a response at
+       the FIFO write, so order and tags were lost.
+     - serious
+     - ``nrst_n`` flushes nothing. It stops the NoC handshakes and withholds
+       credits, and everything in flight is delivered after it.
+     - Bench run ``resets_noc`` (nrst_n alone with responses queued and both
+       NoC transfers offered; the reference model allows no loss).
+   * - R3
+     - One busy line kept the release engine for ever while another line's
+       retired slot waited in the walk vector.
+     - serious
+     - After 16 releases from one chain, while other lines wait, the engine
+       leaves the retired slot in the walk queue and serves the oldest one.
+     - Bench run ``starvation`` (a busy line may not hold back another
+       line's waiting response beyond its bound); RTL walk-queue assertion.
+   * - R4
+     - The FIFO macros were turned by 90 degrees, which a FinFET process does
+       not allow.
+     - serious
+     - FIFO macros placed unturned or mirrored, in pairs facing shared pin
+       channels.
+     - Floorplan check in CI (orientation).
+   * - R5
+     - Chains of two per line cost a lost cycle per line, about 0.67
+       responses per cycle.
+     - serious
+     - When the candidate has no linked record, the link memory's read port
+       reads the first slot of the walk queue, and that read is not used if a
+       link to the candidate is forwarded in the same cycle.
+     - Bench run ``starvation`` (two batches of 64 two-read lines must keep
+       about one response per cycle); release-pipeline model.
+   * - R6
+     - A credit limit of 64 could leave a release with no FIFO entry for
+       ever.
+     - serious
+     - The credit limit register is six bits wide and a write of 0 gives 1,
+       so the limit lies in 1..63 whatever software writes.
+     - Bench run ``ring`` (writes of 0, 64 and 100 read back as the
+       interface description says) and ``starvation`` (limit 63 with a
+       release that needs the last entry must not hang).
