@@ -5,7 +5,7 @@ const
   SLOTS        : 4;
   LINES        : 2;
   FIFO_DEPTH   : 3;
-  CREDIT_LIMIT : 2;   -- below FIFO_DEPTH, as 63 of 64 in the design
+  CREDIT_LIMIT : 2;   -- at most FIFO_DEPTH - 1, as 63 of 64 in the design
 
   -- Set true for the old link-memory timing: a release uses the candidate's
   -- record as read by an earlier step.
@@ -40,6 +40,7 @@ type
     pred       : slot_t;
     pred_valid : boolean;
     linked     : boolean;
+    arrived    : boolean;
     link       : link_record_t;
     data       : read_t;
   end;
@@ -59,6 +60,7 @@ type
   fifo_entry_t : record
     tag  : read_t;
     data : read_t;
+    copy : boolean;
   end;
 
 var
@@ -69,13 +71,15 @@ var
   fifo       : array [entry_t] of fifo_entry_t;
   used       : count_t;
   owed       : 0..CREDIT_LIMIT;
+  copied     : boolean;
   stopped    : boolean;
 
-procedure push(tag : read_t; data : read_t);
+procedure push(tag : read_t; data : read_t; copy : boolean);
 begin
   assert used < FIFO_DEPTH "response with no FIFO entry";
   fifo[used].tag := tag;
   fifo[used].data := data;
+  fifo[used].copy := copy;
   used := used + 1;
 end;
 
@@ -114,10 +118,11 @@ begin
   assert slots[s].pred = holder "record names a slot of another predecessor";
 end;
 
+-- tag match over the pending slots that have no response yet
 function pending_slot(r : read_t; var s : slot_t) : boolean;
 begin
   for q : slot_t do
-    if slots[q].state = PENDING then
+    if slots[q].state = PENDING & !slots[q].arrived then
       if slots[q].tag = r then
         s := q;
         return true;
@@ -172,6 +177,7 @@ begin
   slots[n].line := line;
   slots[n].tail := true;
   slots[n].linked := false;
+  slots[n].arrived := false;
   slots[n].pred_valid := found;
   if found then
     slots[n].pred := p;
@@ -210,31 +216,30 @@ begin
   stopped := false;
 end;
 
+-- A credit leaves one entry unclaimed, because in the design a release and a
+-- credit can each take an entry in the same cycle.
 rule "credit"
-  owed < CREDIT_LIMIT & used + owed < FIFO_DEPTH
+  owed < CREDIT_LIMIT & used + owed < FIFO_DEPTH - 1
 ==>
 begin
   owed := owed + 1;
 end;
 
 -- Response, link to block
-ruleset r : read_t do
-rule "response"
-  reads[r].issued & reads[r].at_link & owed > 0
-==>
+procedure arrive(r : read_t; copy : boolean);
 var
-  s     : slot_t;
-  p     : slot_t;
-  wait  : boolean;
+  s    : slot_t;
+  p    : slot_t;
+  wait : boolean;
 begin
   owed := owed - 1;
-  reads[r].at_link := false;
 
   if !pending_slot(r, s) then
-    assert !reads[r].ordered "ordered response finds no pending slot";
-    push(r, r);
+    assert copy | !reads[r].ordered "ordered response finds no pending slot";
+    push(r, r, copy);
   else
     assert reads[r].ordered "unordered response matches a slot";
+    slots[s].arrived := true;
     wait := false;
     if slots[s].pred_valid then
       p := slots[s].pred;
@@ -249,7 +254,7 @@ begin
       slots[p].link.tag := r;
       slots[p].linked := true;
     else
-      push(r, r);
+      push(r, r, false);
       if slots[s].linked then
         slots[s].state := WALK;
       else
@@ -257,6 +262,31 @@ begin
       end;
     end;
   end;
+end;
+
+ruleset r : read_t do
+rule "response"
+  reads[r].issued & reads[r].at_link & owed > 0
+==>
+begin
+  reads[r].at_link := false;
+  arrive(r, false);
+end;
+end;
+
+-- The link may send a second response with the tag of a read whose first
+-- response waits in the buffer. It must go out unordered. One at a time is
+-- enough, and none after the NoC stops, so that a stuck read is still seen.
+ruleset r : read_t do
+rule "second response"
+  !stopped & !copied & reads[r].issued & !reads[r].at_link & owed > 0 &
+  exists s : slot_t do
+    slots[s].state = PENDING & slots[s].tag = r & !isundefined(slots[s].data)
+  endexists
+==>
+begin
+  copied := true;
+  arrive(r, true);
 end;
 end;
 
@@ -303,7 +333,7 @@ begin
   assert slots[c].state = PENDING "release of a slot that is not pending";
   assert slots[c].tag = candidate.tag "candidate tag belongs to another read";
   assert !isundefined(slots[c].data) "release of an empty buffer slot";
-  push(candidate.tag, slots[c].data);
+  push(candidate.tag, slots[c].data, false);
   undefine slots[c].data;
 
   if OLD_REGISTERED_RECORD then
@@ -348,15 +378,21 @@ begin
   assert reads[r].issued "delivery of a read that is not outstanding";
   assert !reads[r].at_link "delivery ahead of the response";
   assert fifo[0].data = r "delivery carries the data of another read";
-  for q : read_t do
-    assert !reads[r].older[q] "ordered read delivered ahead of an older read on its line";
-  end;
 
-  undefine reads[r];
-  reads[r].issued := false;
-  for q : read_t do
-    if reads[q].issued then
-      reads[q].older[r] := false;
+  -- A second response comes out ahead of the first, which still waits.
+  if fifo[0].copy then
+    copied := false;
+  else
+    for q : read_t do
+      assert !reads[r].older[q] "ordered read delivered ahead of an older read on its line";
+    end;
+
+    undefine reads[r];
+    reads[r].issued := false;
+    for q : read_t do
+      if reads[q].issued then
+        reads[q].older[r] := false;
+      end;
     end;
   end;
 
@@ -386,6 +422,7 @@ begin
   undefine fifo;
   used := 0;
   owed := 0;
+  copied := false;
   stopped := false;
 end;
 
@@ -440,6 +477,9 @@ cover "a waiting candidate finds every FIFO entry taken or owed"
 
 cover "every slot in use"
   forall s : slot_t do slots[s].state != FREE endforall;
+
+cover "a second response in the FIFO"
+  exists i : entry_t do i < used & fifo[i].copy endexists;
 
 cover "two slots in the walk vector"
   exists s : slot_t do
