@@ -235,7 +235,9 @@ Responses to one line in consecutive        each sees the one before it, so a
 cycles                                      response whose predecessor has just
                                             gone is delivered without waiting
 A response whose predecessor is being       the response waits and is released
-released in the same cycle                  directly after its predecessor
+released in the same cycle                  directly after its predecessor,
+                                            unless its line has had 16 releases
+                                            in a row while another line waits
 Ordered reads on different lines            order free
 An unordered response and any other         order free
 Ordered descriptor whose tag equals that    counted in DUP_TAG and given no

@@ -154,7 +154,8 @@ addressed in cycle t returns its data in t+1, and a record written at the same
 edge as a read is not seen by that read (the register file returns the old
 half-word). Every cycle, the engine addresses one record:
 
-1. the candidate's own half-word when its ``linked`` bit is set,
+1. the candidate's own half-word when its ``linked`` bit is set and it may
+   still be followed (see the chain limit below),
 2. otherwise the first slot of the walk queue.
 
 When the candidate goes, the next candidate comes from, in this order: a record
@@ -164,7 +165,10 @@ candidate's own record on the read port, or the walk slot's record. A new
 candidate's ``linked`` bit cannot be looked up in time for the next read
 address, so each record carries a hint bit, the successor's ``linked`` bit at
 the time the record was written. A wrong hint costs one idle read, never a
-record.
+record. The hint stays 0 when the successor is linked after its own record
+was written. If such a candidate is released in its first cycle while a walk
+slot waits, it goes back into the walk queue with its record unread, so no
+record or release cycle is lost, only the order of service changes.
 
 Retired slots whose records have not been read wait in a walk queue, served
 oldest first, with its first two entries in registers. A slot that retires by
