@@ -273,6 +273,14 @@ meets a bypass, and a release that waits for a free FIFO entry. A bypassed
 response is written into the output FIFO 5 lclk cycles after it is presented,
 and always within 6.
 
+A release and a bypass cannot share the FIFO write, so under full load a
+release needs the cycle of a response that waits or an empty cycle on the link.
+When the link presents a response in every cycle, the block withholds a single
+credit for a release that is ready, and the link's empty cycle reaches the
+release 5 lclk cycles later. Each such release therefore costs the link one
+cycle. A withheld credit costs nothing while the link still holds other
+credits.
+
 Every waiting response leaves within a bounded time. While other lines wait,
 the release engine follows one chain for at most 16 releases and then serves
 the line that has waited longest. A release that has waited 16 cycles for a FIFO
@@ -285,7 +293,8 @@ The block returns a credit when all of these hold: the link holds fewer
 credits than ``CREDIT_LIMIT``, the output FIFO has at least two entries that
 no held credit, response in flight or queued response has claimed (a release
 may take one in the same cycle), no release has
-waited 16 cycles, and neither the lclk side nor the nclk side is in reset. At
+waited 16 cycles, no ready release asks for an empty cycle on the link (see
+Throughput), and neither the lclk side nor the nclk side is in reset. At
 most one credit is returned per cycle. After ``lrst_n`` the block returns
 credits in consecutive cycles until the link holds the limit.
 

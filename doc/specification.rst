@@ -144,6 +144,30 @@ retired. It releases the candidate when all of these hold:
 * the output FIFO has an entry that no credit or response in flight has
   claimed.
 
+Under full load the link spends every credit in the cycle after it arrives, so
+C4 holds a bypass in nearly every cycle and the candidate needs a gap on the
+link. The engine asks for one when it holds a candidate, C4 holds a bypass and
+C3 and C2 hold responses as well. The output stage then withholds that cycle's
+credit. For example, with a request in cycle t:
+
+======= ===========================================================
+Cycle   Event
+======= ===========================================================
+t       request, no credit returned
+t+1     ``lnk_rsp_credit`` low
+t+2     the link has no credit and presents nothing
+t+3     C2 empty, so no request
+t+5     C4 empty, the candidate is released
+======= ===========================================================
+
+The engine makes no request in the two cycles after one, because the gap
+shows in C2 only from t+3. A link that still holds credits keeps presenting,
+so a request only lowers the count that it holds, and the engine asks again
+from t+3 while the pipeline stays full. A request thus costs the link at most
+one cycle, where stopping all credit returns until the candidate goes would
+cost the whole round trip of six cycles. That stop, after 16 cycles of waiting,
+stays as the bound for a candidate that no gap reaches.
+
 A release reads the buffer at the candidate's slot in this cycle. The macro's
 data comes out in the next cycle, is registered, and is written into the FIFO
 in the cycle after, so a release reaches the FIFO at the same depth as a
@@ -191,10 +215,10 @@ pipeline and the FIFO level (whose read pointer is seen through a
 synchronizer, which only delays the count's fall). A release needs an entry
 that nothing has claimed. A credit needs the claimed count below 63, because a
 release and a credit can take an entry in the same cycle, and it is held back
-while the link holds ``CREDIT_LIMIT`` credits, while a release has waited 16
-cycles, while the nclk side is in reset and until the credit limit copy is
-valid. Because the limit is at most 63, a release always finds an entry once
-the FIFO has drained.
+while the link holds ``CREDIT_LIMIT`` credits, in a cycle in which the release
+engine asks for a gap, while a release has waited 16 cycles, while the nclk
+side is in reset and until the credit limit copy is valid. Because the limit is
+at most 63, a release always finds an entry once the FIFO has drained.
 
 Descriptor crossing
 ~~~~~~~~~~~~~~~~~~~

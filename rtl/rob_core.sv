@@ -67,6 +67,7 @@ module rob_core
   // decision and release
   logic                  grant;
   logic                  room;
+  logic                  pipeline_full;
   logic [6:0]            owed;
   logic                  c4_valid;
   logic                  c4_wait;
@@ -209,6 +210,7 @@ module rob_core
     .cand_status        (cand_status),
     .room               (room),
     .grant              (grant),
+    .pipeline_full      (pipeline_full),
     .c4_valid           (c4_valid),
     .c4_wait            (c4_wait),
     .c4_retire          (c4_retire),
@@ -241,6 +243,7 @@ module rob_core
     .reset             (reset),
     .grant             (grant),
     .room              (room),
+    .pipeline_full     (pipeline_full),
     .c4_wait           (c4_wait),
     .c4_retire         (c4_retire),
     .c4_slot           (c4_slot),

@@ -45,6 +45,7 @@ module rob_depcheck
   input  logic [STATUS_W-1:0]   cand_status,
   input  logic                  room,
   output logic                  grant,
+  output logic                  pipeline_full,
 
   // C4 results for the release engine
   output logic                  c4_valid,
@@ -210,6 +211,9 @@ module rob_depcheck
   assign c4_retire = bypass && c4_hit;
   assign same_bank = c4_slot[1:0] == cand_slot[1:0];
   assign grant = cand_valid && room && (!c4_valid || (c4_wait && !same_bank));
+
+  // C2 to C4 full, no gap for a release within two cycles
+  assign pipeline_full = bypass && c3_valid && c2_valid;
 
   // pending vector
   always_comb begin

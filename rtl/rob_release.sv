@@ -18,6 +18,7 @@ module rob_release
   // decision of this cycle
   input  logic                  grant,
   input  logic                  room,
+  input  logic                  pipeline_full,
   input  logic                  c4_wait,
   input  logic                  c4_retire,
   input  logic [SLOT_W-1:0]     c4_slot,
@@ -62,6 +63,7 @@ module rob_release
   logic [STATUS_W-1:0]   cand_status_q;
   logic [3:0]            chain_q;
   logic [4:0]            wait_q;
+  logic [1:0]            gap_wait_q;
 
   // read port state
   logic                  read_chain_q;
@@ -120,6 +122,7 @@ module rob_release
   logic [SLOT_W-1:0]     hold_address;
   logic                  read_chain_d;
   logic                  read_walk_d;
+  logic                  gap_request;
 
   function automatic logic [15:0] decode16(input logic [3:0] value);
     logic [15:0] onehot;
@@ -223,6 +226,21 @@ module rob_release
     end
   end
 
+  // Gap request
+  // Under full load the link spends each credit as it comes, so one withheld
+  // credit leaves the gap that the candidate needs in C4 five cycles later.
+  // No request follows for two cycles, since the gap reaches C2 only in the
+  // third.
+  assign gap_request = cand_valid_q && pipeline_full && gap_wait_q == 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gap_wait_q <= 2'b00;
+    end else begin
+      gap_wait_q <= {gap_wait_q[0], gap_request};
+    end
+  end
+
   // credit hold after 16 cycles of waiting
   always_ff @(posedge clk) begin
     if (reset || advance) begin
@@ -232,7 +250,7 @@ module rob_release
     end
   end
 
-  assign hold_credits = wait_q[4];
+  assign hold_credits = wait_q[4] || gap_request;
 
   // walk queue insert and free
   assign insert_cand = grant && (cand_linked || forward_now) && !follow;
