@@ -14,4 +14,5 @@ Run                 Commit   SLOTS      Stage       WNS (ps)  TNS (ps) Hold   DR
 Synthesis run 1     ab74b6e  256 to 188 synthesis   estimate                         13,900 (256 slots)
 Placement run 1     910d346  256        placement   -7.4      -60.6                  14,403 synthesized
 Placement run 2     ab74b6e  188        placement   +9.2      0                      11,325 synthesized
+Bench run 1         b1203b1  188        bench                                       rsp_per_cycle 0.9878
 =================== ======== ========== =========== ========= ======== ====== ===== =====================
