@@ -33,3 +33,8 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 # $(call prove_equal,JOB); the job file takes no options beside it, so it holds
 # threads: $(EQUIV_THREADS) and its budget_wall_s itself
 prove_equal = $(EQUIV) --config $(1)
+
+# layout hooks
+# laypnr's own options and steps, which the layout scripts call by name so that they keep to
+# OpenROAD's commands
+LAYOUT_HOOKS := tools/layout_hooks.tcl
