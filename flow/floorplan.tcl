@@ -167,11 +167,13 @@ foreach line $pin_lines {
 }
 set fifo_x0 [expr {$x0 + ($core_width - $fifo_row_width) * $noc_pins / double($noc_pins + $link_pins)}]
 set x $fifo_x0
+set fifo_channel_centers {}
 for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
   set west [place_fixed_macro [lindex $fifo_macros [expr {2 * $pair}]] $x $y0 MY]
   set east [place_fixed_macro [lindex $fifo_macros [expr {2 * $pair + 1}]] \
     [expr {[um [$west xMax]] + $fifo_channel}] $y0 R0]
   keep_out [um [$west xMax]] $y0 [um [$east xMin]] [expr {$y0 + $fifo_height}]
+  lappend fifo_channel_centers [expr {([um [$west xMax]] + [um [$east xMin]]) / 2}]
   set x [um [$east xMax]]
 }
 set last [place_fixed_macro [lindex $fifo_macros end] $x $y0 MY]
@@ -203,8 +205,19 @@ for {set pair 0} {$pair < $buffer_pairs} {incr pair} {
 set buffer_bottom [um [$east yMin]]
 set buffer_top [um [$east yMax]]
 
-# Link memory on the buffer row at mid-width, pins west toward the release engine
-set link_x [expr {$x0 + $core_width / 2}]
+# Link memory on the buffer row, pins west toward the release engine, centred over the FIFO
+# channel nearest mid-width. Stacked on a FIFO macro and a buffer macro it left horizontal wires
+# no layer but M6 over 108 of the core's 137 um, and global routing overflowed 1,147 gcell edges
+# in that column.
+set link_master [[ord::get_db] findMaster fakeregfile_128x64]
+set middle [expr {$x0 + $core_width / 2}]
+set link_center [lindex $fifo_channel_centers 0]
+foreach center $fifo_channel_centers {
+  if {abs($center - $middle) < abs($link_center - $middle)} {
+    set link_center $center
+  }
+}
+set link_x [expr {$link_center - [um [$link_master getWidth]] / 2}]
 set link_box [place_fixed_macro [lindex $link_macros 0] $link_x $buffer_top R0]
 keep_out [expr {[um [$link_box xMin]] - $link_pin_channel}] [um [$link_box yMin]] \
   [um [$link_box xMin]] [um [$link_box yMax]]

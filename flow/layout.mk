@@ -16,8 +16,12 @@ PLACED_DEF := $(LAYOUT)/placed.def
 PLACED_TIMING := $(LAYOUT)/reports/placed_slack.txt
 PLACED_IMAGE := $(LAYOUT)/placed.png
 
+# tools/tools.mk names the file of the router's own options and steps; without it every hook is empty.
+LAYOUT_HOOKS ?=
+
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT) LAYOUT_THREADS=$(PNR_THREADS) \
-	SYNTH_NETLIST=$(SYNTH_NETLIST) PIN_ORDER=$(PIN_ORDER) FUNC_SDC=$(FUNC_SDC)
+	SYNTH_NETLIST=$(SYNTH_NETLIST) PIN_ORDER=$(PIN_ORDER) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # $(call run_layout,NAME,SCRIPT,EXTRA_ENV) runs one script with its log in the layout folder and
 # prints its wall time; on a failure the end of the log is shown.
@@ -111,3 +115,63 @@ floorplan-check-bad:
 	done
 	@echo "floorplan check: the bad case fails as it should:"
 	@grep FAIL $(LAYOUT)/floorplan_bad.log
+
+# clock tree and routing
+# These stages time both modes at the slow, typical and fast corners. Each reads the database of the
+# one before and writes its own, under a stamp of the same kind as the placement stages.
+ROUTED_STAGES := cts route_global route_detail
+FINAL_DEF := $(LAYOUT)/final.def
+FINAL_GDS := $(LAYOUT)/final.gds
+routed_common := $(CONSTRAINTS) flow/reports.tcl $(LAYOUT_HOOKS)
+cts_inputs := $(LAYOUT)/place.odb $(routed_common)
+route_global_inputs := $(LAYOUT)/cts.odb $(routed_common)
+route_detail_inputs := $(LAYOUT)/route_global.odb $(routed_common)
+finish_inputs := $(LAYOUT)/route_detail.odb $(routed_common)
+$(foreach stage,$(ROUTED_STAGES),$(eval $(call layout_stage,$(stage))))
+
+$(LAYOUT)/finish.sha256: $(finish_inputs) FORCE
+	$(call content_stamp,$@,$(finish_inputs) flow/finish.tcl $(LAYOUT_SETTINGS),$(PNR_VERSION) $(PNR_THREADS))
+
+$(LAYOUT)/final.odb $(FINAL_DEF) &: $(LAYOUT)/finish.sha256
+	$(call run_layout,finish,flow/finish.tcl)
+
+# GDS
+# KLayout streams the final DEF with the kit's technology file and merges the cells' layouts. The
+# fakeram macros ship no layout and stay as their LEF abstracts.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake(ram|regfile).*
+
+$(LAYOUT)/gds.sha256: $(FINAL_DEF) flow/gds_merge.py FORCE
+	$(call content_stamp,$@,$(FINAL_DEF) flow/gds_merge.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),$(GDS_ALLOW_EMPTY))
+
+$(FINAL_GDS): $(LAYOUT)/gds.sha256
+	@echo "layout: GDS"
+	@start=$$(date +%s); \
+	if $(GDS_PYTHON) flow/gds_merge.py --tech $(GDS_TECH) $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --def $(FINAL_DEF) --out $@ > $(LAYOUT)/gds.log 2>&1; then \
+		echo "layout: GDS took $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT)/gds.log; \
+	else \
+		tail -n 20 $(LAYOUT)/gds.log; exit 1; \
+	fi
+
+.PHONY: cts route-global route finish gds
+cts: $(LAYOUT)/cts.odb
+route-global: $(LAYOUT)/route_global.odb
+route: $(LAYOUT)/route_detail.odb
+finish: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+# picture of the routed layout
+ROUTED_IMAGE := $(LAYOUT)/routed.png
+.PHONY: routed-image
+routed-image: $(ROUTED_IMAGE)
+$(ROUTED_IMAGE): $(FINAL_DEF) flow/route_image.tcl
+	@echo "layout: routed picture"
+	@$(layout_env) IMAGE=$(abspath $@) IMAGE_WIDTH=800 $(call draw_layout,flow/route_image.tcl) \
+		> $(LAYOUT)/route_image.log 2>&1
+	@test -s $@ || { tail -n 20 $(LAYOUT)/route_image.log; exit 1; }

@@ -104,3 +104,70 @@ set slvt_cells {*_ASAP7_75t_SL}
 # routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# timing scenes
+# After the clock tree, setup is judged at the slow corner and hold at all three, each in both modes.
+# The macros have one typical view, which every corner takes under the constraints' derate.
+set scene_corners {slow SS typical TT fast FF}
+
+proc corner_libraries {tag} {
+  set libs {}
+  foreach lib $::slow_libs {
+    if {$lib ni $::macro_libs} {
+      lappend libs [string map [list _SS_ _${tag}_] $lib]
+    }
+  }
+  return $libs
+}
+
+# The scenes exist before the constraints are read, so that the port budgets of a built tree are
+# taken from every corner. Set ::clock_tree_built first once the tree stands.
+proc read_scenes {} {
+  foreach {corner tag} $::scene_corners {
+    foreach lib [corner_libraries $tag] {
+      read_liberty $lib
+    }
+  }
+  foreach lib $::macro_libs {
+    read_liberty $lib
+  }
+  set_mode func
+  set_mode shift
+  foreach mode {func shift} {
+    foreach {corner tag} $::scene_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [corner_libraries $tag] $::macro_libs]
+    }
+  }
+  read_sdc -mode func $::env(FUNC_SDC)
+  set ::scan_en_free 1
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_scene func_slow
+}
+
+# tool layer
+# Options and steps that only the router has come from the file in LAYOUT_HOOKS, so that the stage
+# scripts keep to OpenROAD's commands. Without that file every hook is empty.
+namespace eval hook {}
+proc hook {name} {
+  if {[llength [info procs ::hook::$name]] == 0} {
+    return {}
+  }
+  return [::hook::$name]
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# clock tree
+# SLVT buffers keep the lclk tree under the specification's 380 ps at the slow corner, where RVT
+# buffers gave a mean late arrival of 448 ps. The skew aim leaves the routes room under the
+# 60 ps limit.
+set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}]
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_skew_aim 45
+
+# timing repair, in ps
+# The hold margin covers the gap between the flow's parasitics and sign-off's extraction.
+set setup_margin 0
+set hold_margin 10

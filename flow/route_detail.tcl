@@ -1,0 +1,36 @@
+# Detailed routes of rob
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/reports.tcl
+
+read_stage route_global
+set ::clock_tree_built 1
+read_scenes
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Signals keep to M2 to M7, with M1 only inside the ways into cell pins. M8 and M9 carry the grid.
+set drc_report $report_dir/route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# antennas
+# The ASAP7 LEFs state no antenna rules and the kit has no diode cell, so a violation here could
+# not be repaired and stops the stage.
+set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+puts "antennas: $antenna_violations violations"
+
+set drc_violations 0
+if {[file exists $drc_report]} {
+  set in [open $drc_report]
+  set drc_violations [regexp -all -line {^violation type:} [read $in]]
+  close $in
+}
+puts "router: $drc_violations violations left"
+
+# A failed route is kept under its own name for inspection, and the stage stops.
+if {$drc_violations > 0 || $antenna_violations > 0} {
+  write_db $layout_dir/route_detail_failed.odb
+  error "detailed routing left $drc_violations violations and $antenna_violations antenna violations"
+}
+write_stage route_detail
