@@ -274,8 +274,8 @@ package rob_ref_pkg;
       r.ordered = 0;
       r.count = 0;
       r.delivered_at = 0;
-      if (data[31:0] != idx)
-        tb_fail($sformatf("bench: response %0d carries serial %0d", idx, data[31:0]));
+      if ((data[31:0] ^ data[63:32]) != idx)
+        tb_fail($sformatf("bench: response %0d carries serial %0d", idx, data[31:0] ^ data[63:32]));
       if (credit_ok) begin
         rsp_taken++;
         required_open++;
@@ -307,15 +307,15 @@ package rob_ref_pkg;
     // responses at noc_rsp
 
     function int deliver(bit [15:0] tag, bit [3:0] status, bit [511:0] data, realtime t);
-      int idx = int'(data[31:0]);
+      int idx = int'(data[31:0] ^ data[63:32]);
       int id;
       int older;
       realtime ready_t;
       realtime waited;
 
-      if (data[31:0] >= rsps.size()) begin
+      if ((data[31:0] ^ data[63:32]) >= rsps.size()) begin
         tb_fail($sformatf("delivered a response that was never presented (tag %h, serial %0d)",
-                          tag, data[31:0]));
+                          tag, data[31:0] ^ data[63:32]));
         return -1;
       end
       if (rsps[idx].tag != tag || rsps[idx].status != status || rsps[idx].data != data) begin

@@ -650,7 +650,9 @@ module rob_tb;
     bit [511:0] data;
     for (int w = 1; w < 16; w++)
       data[w*32 +: 32] = rand32();
-    data[31:0] = serial;
+    // The serial is masked with the next word, so that a bit stuck in either
+    // word moves the serial for about half of the responses.
+    data[31:0] = serial ^ data[63:32];
     return data;
   endfunction
 
