@@ -56,6 +56,9 @@ include flow/layout.mk
 PLACED_DEF ?= $(BUILD)/layout/placed.def
 PLACED_TIMING ?= $(BUILD)/layout/reports/placed_slack.txt
 
+# checks of the targets that sign-off leaves out
+include scripts/checks.mk
+
 .PHONY: print-%
 print-%:
 	@echo '$($*)'

@@ -9,6 +9,8 @@ import sys
 
 # targets of the specification
 START_UTILIZATION = 0.62
+# The core is snapped to whole rows and sites after it is sized, which moves the start a little.
+START_TOLERANCE = 0.005
 # Scan flops, taps and repair buffers come on top of the start, by up to 10 points.
 PLACED_UTILIZATION = (0.62, 0.72)
 OUTLINE_RATIO = 2.2
@@ -169,11 +171,16 @@ def parse_item(design, section, statement):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, only=None):
         self.passed = 0
         self.failed = 0
+        self.only = set(only or [])
+        self.seen = set()
 
     def result(self, name, ok, detail):
+        self.seen.add(name)
+        if self.only and name not in self.only and name != "check_floorplan":
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if ok:
             self.passed += 1
@@ -242,7 +249,8 @@ def check_layout(report, design, masters, settings, order):
     for name, component in design["components"].items():
         master = masters[component["master"]]
         width, height = master["size"]
-        area += width * height
+        if not component["master"].startswith("FILLER"):
+            area += width * height
         if master["class"] == "BLOCK":
             macros[name] = component
         elif master["class"] == "CORE":
@@ -250,7 +258,7 @@ def check_layout(report, design, masters, settings, order):
     utilization = area / core_area
     low, high = PLACED_UTILIZATION
     report.result("utilization", low <= utilization <= high,
-                  f"{utilization:.1%} of the {core_area:.0f} um2 core by cells, taps and macros, "
+                  f"{utilization:.1%} of the {core_area:.0f} um2 core by cells, taps and macros (fillers left out), "
                   f"allowed {low:.0%} to {high:.0%}")
 
     # macro orientation
@@ -331,6 +339,27 @@ def check_layout(report, design, masters, settings, order):
     report.result("pin_order", not out_of_order,
                   "pins run in the file's order, south and north west to east, west and east south to north"
                   + ("; " + "; ".join(out_of_order[:5]) if out_of_order else ""))
+    return core_area
+
+
+def check_start(report, netlist, masters, core_area):
+    """Cells and macros of the synthesized netlist against the core, as the floorplan sized it."""
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    area = 0.0
+    count = 0
+    with open(netlist) as text:
+        for line in text:
+            match = instance.match(line)
+            if match and match.group(1) in masters:
+                width, height = masters[match.group(1)]["size"]
+                area += width * height
+                count += 1
+    if count == 0:
+        raise CheckError(f"no library cells in {netlist}")
+    utilization = area / core_area
+    report.result("start_utilization", abs(utilization - START_UTILIZATION) <= START_TOLERANCE,
+                  f"{count} cells and macros of the synthesized netlist, {area:.0f} um2, fill {utilization:.2%} "
+                  f"of the core, target {START_UTILIZATION:.0%} within {START_TOLERANCE:.1%}")
 
 
 def output_nets(design):
@@ -410,20 +439,27 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--chains", action="store_true", help="trace the scan chains too")
+    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--only", action="append", help="report this item alone; may be repeated")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(args.only)
     try:
         settings = read_settings(args.settings)
         check_settings(report, settings)
         masters = read_lefs(args.lef_dir)
         order = read_pin_order(args.pin_order)
         design = read_def(args.def_file, args.chains)
-        check_layout(report, design, masters, settings, order)
+        core_area = check_layout(report, design, masters, settings, order)
+        if args.netlist:
+            check_start(report, args.netlist, masters, core_area)
         if args.chains:
             check_chains(report, design)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         report.result("check_floorplan", False, f"could not run: {error}")
+    unknown = report.only - report.seen
+    if unknown and report.failed == 0:
+        report.result("check_floorplan", False, f"could not run: no item {', '.join(sorted(unknown))}")
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

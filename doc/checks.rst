@@ -1,0 +1,160 @@
+Checks beside sign-off
+======================
+
+The sign-off command judges rob's function, timing at the slow and fast
+corners, layout and power, but a few of the specification's targets are not
+among its checks. We cover those with short scripts of our own in
+``scripts/``. ``make checks`` runs them all on the newest layout database
+under ``build/rob/layout/`` (final, detailed route, global route, clock tree,
+else placement), writes their logs to ``build/rob/checks/`` and fails if any
+of them fails. Each check can also be run alone by its make target.
+
+Checks
+------
+
+============================ ======================================== ===================================
+Target                       Measures                                 Limit
+============================ ======================================== ===================================
+``scan-shift``               a random pattern shifted in and out of   every bit out as the chain report
+                             each of the 16 chains of the layout's    predicts
+                             netlist, on tclk
+``xprop``                    control outputs after reset, from        none unknown
+                             unknown registers, on the synthesized
+                             netlist and on the layout's
+``hold-tt``                  worst hold slack at TT, both modes       0 ps
+``hold-fix``                 hold-fixing cell area over the           under 7%
+                             standard-cell area, and the worst hold
+                             slack of every corner and mode
+``vt-share``                 SLVT cells among the standard cells      at most 32%
+``clock-tree``               skew and insertion delay of lclk, nclk   skew 60 ps in each domain,
+                             and rclk at SS, at every register and    insertion 380 ps on lclk and nclk
+                             macro clock pin
+``floorplan-figures``        outline, placed utilization and the      2.2:1 within 1%, south edge long;
+                             starting utilization                     62% start within 0.5 points;
+                                                                      62% to 72% placed
+============================ ======================================== ===================================
+
+Every check prints one ``PASS`` or ``FAIL`` line with its figure and the
+database it read (``clock-tree`` and ``floorplan-figures`` print one line per
+item). A check fails, and never passes or skips, when it cannot run: a missing
+tool, file or report section, a line of a report that it does not understand,
+a simulation that ends early, or a run past the time limit of 20 minutes. The
+timing checks name the parasitics they used in their line.
+
+Before the checks run on the design, ``make checks`` runs each of them on its
+bad case in ``tests/cases/`` (target ``checks-bad``). A bad case must fail on
+its figures, not for want of an input, or the target fails.
+
+Scan shift
+~~~~~~~~~~
+
+The netlist is written from the database, and the testbench
+(``tests/scan_shift/``) holds ``scan_mode`` and ``scan_en`` at 1 and the
+functional clocks low, so that tclk reaches every root through the root muxes.
+It shifts 256 random bits plus the chain's length through every chain at
+once. The expected output follows from the chain report of the scan
+stitching: a bit put in before rising edge k leaves before edge k + n in a
+chain of n flops, and is inverted when n is odd, since ASAP7's SDFH has only
+QN. A lockup latch adds no cycle, because it is open while the clock of the
+tree being left is low. The check refuses a chain member that is not a
+rising-edge scan flop.
+
+The combinational cells are the kit's models. The flops, lockup latches and
+clock gates are our own models in ``tests/cases/asap7_sequential.v``, whose
+outputs move 10 ps after the clock edge. The kit's flops change their outputs
+in the same time step as their clock, and behind a deep tree of zero-delay
+buffers the result then depends on the simulator's event order.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The testbench (``tests/xprop/``) starts every register unknown, holds the
+three resets low for 8 rclk cycles (twice the interface's minimum) and runs
+60 rclk cycles after their release, past the 40 that the register copies take.
+The neighbours are idle (no valid, ``noc_rsp_ready`` high) and ``scan_mode``
+and ``scan_en`` are 0. Each control output is sampled at every edge of its own
+clock after the release:
+
+==================================================== =====
+Output                                               Clock
+==================================================== =====
+``lnk_rsp_credit``, ``scan_out``                     lclk
+``noc_desc_ready``, ``noc_rsp_valid``                nclk
+``ring_out_valid``, ``ring_out_done``,               rclk
+``ring_out_write``
+==================================================== =====
+
+All cells here are the kit's models, whose tables handle unknown clocks and
+enables with the right pessimism. The check runs on the synthesized netlist,
+where ``scan_out`` is still tied low, and on the layout's, where each
+``scan_out`` bit follows the last flop of its chain.
+
+Hold and clock trees
+~~~~~~~~~~~~~~~~~~~~
+
+The timing checks run in the router's shell on a database or a DEF, with the
+functional and shift constraints as arguments. Each session times one corner,
+with one scene for each mode: the cell libraries of that corner and the
+macros' typical views, which every corner shares under the constraints'
+derate. One corner a session matters, because the port budgets count from a
+reference pin that is chosen over every corner loaded. With all three corners
+in one session, the hold slack of a port path at TT moved by 9 ps. Clocks are
+propagated once a clock tree stands, that is once some register clock pin is
+driven by a buffer or an inverter. In shift mode ``scan_en`` is held at 1, as
+sign-off holds it.
+
+Parasitics come from SPEF when ``CHECK_SPEF`` names one file for every
+corner or ``TAG=FILE`` pairs (``SS``, ``TT``, ``FF``); the final stage's
+``final.spef`` is taken with the final database. Without a SPEF the routes
+are extracted, or the wires are estimated from the global routes or else from
+the placement. Only the figure with extracted parasitics counts for the
+targets.
+
+``clock-tree`` fails with "no clock tree" on a database without one. It
+measures the arrival of the rising edge at every edge-triggered register and
+every macro clock pin, with clock gates left out, as the midpoint of the
+early and late arrivals, so without the OCV derates. Skew is the spread of
+those arrivals in one domain, and the insertion delay is the latest of them.
+
+``hold-fix`` counts the buffers that the hold repair inserts, which it names
+``holdN``. The standard-cell area leaves out macros, taps, fillers and
+decaps. The worst hold slack of each corner and mode is printed beside the
+share as a figure. Only TT is judged here, by ``hold-tt``, because the slow and
+fast corners belong to sign-off.
+
+SLVT share and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``vt-share`` counts the cells of the layout's netlist by threshold flavour,
+leaving out macros, taps, fillers and decaps. ``floorplan-figures`` runs the
+floorplan check of CI (``scripts/check_floorplan.py``) on a DEF written from
+the database and reports only its outline and utilization items. The starting
+utilization is the area of the synthesized netlist's cells and macros over the
+core, since the floorplan sizes the core from that netlist at 62%. The core is
+then snapped to rows and sites, so the start may differ from 62% by up to 0.5
+points. Fillers are left out of the placed utilization.
+
+Bad cases
+---------
+
+=============================== ========================================== =====================
+Case                            Faults                                     Fails
+=============================== ========================================== =====================
+``bad_rob_top/``                the second flop of chain 6 has its scan    ``scan-shift``
+                                enable tied low                            (chain 6)
+``bad_rob_top/``                ``noc_rsp_valid`` comes from a register    ``xprop``
+                                without reset
+``skewed_block/``               the lclk capture flop is clocked through   ``hold-tt``,
+                                eight buffers                              ``clock-tree``
+``skewed_block/``               three hold buffers in a block of fifteen   ``hold-fix``
+                                cells
+``skewed_block/``               every cell SLVT                            ``vt-share``
+``skewed_block/``               a 24 x 12 um die, nearly empty             ``floorplan-figures``
+=============================== ========================================== =====================
+
+``bad_rob_top`` has the ports of ``rob_top``, 16 chains of two flops and a
+lockup latch in chain 0. ``skewed_block`` is a placed DEF of fifteen cells
+with constraints of its own.
+
+Results that miss a target, or checks that cannot yet run on the database
+they are meant for, are listed in ``signoff/pending`` with their figures.

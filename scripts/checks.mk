@@ -1,0 +1,155 @@
+# The project's own checks of the targets that sign-off does not measure, on the newest layout
+
+include tools/gate_sim.mk
+
+CHECKS := scan-shift xprop hold-tt hold-fix vt-share clock-tree floorplan-figures
+CHECKS_DIR := $(BUILD)/checks
+CHECK_TIME_LIMIT := 20m
+CHECK_THREADS := 4
+CHECK_CASES := tests/cases
+
+# The newest database of the layout, and the parasitics that the final stage extracts. Without a
+# SPEF the timing checks estimate the wires from the placement.
+CHECK_DB ?= $(firstword $(wildcard $(addprefix $(LAYOUT)/,final.odb route_detail.odb route_global.odb cts.odb)) \
+	$(LAYOUT)/place.odb)
+CHECK_SPEF ?= $(if $(filter %/final.odb,$(CHECK_DB)),$(wildcard $(LAYOUT)/final.spef))
+SCAN_CHAIN_REPORT := $(LAYOUT)/reports/scan_chains.rpt
+MACRO_MODELS := $(filter rtl/macros/%,$(DESIGN_FILES))
+
+$(CHECKS) checks-bad layout-views xprop-synth xprop-layout: PNR_THREADS := $(CHECK_THREADS)
+$(CHECKS) checks-bad layout-views xprop-synth xprop-layout: SIM_THREADS := $(CHECK_THREADS)
+
+# $(call run_check,NAME,COMMAND) runs one check under the time limit, with its log in the checks
+# folder. It passes only when the command exits 0 and prints a PASS line and no FAIL line.
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@start=$$(date +%s); status=0; \
+	timeout $(CHECK_TIME_LIMIT) $(2) > $(CHECKS_DIR)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|note:|figure:) ' $(CHECKS_DIR)/$(1).log || true; \
+	if [ $$status -eq 124 ]; then \
+		echo "FAIL $(1): timed out after $(CHECK_TIME_LIMIT)"; \
+	elif [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(CHECKS_DIR)/$(1).log; then \
+		tail -n 20 $(CHECKS_DIR)/$(1).log; echo "FAIL $(1): could not run, exit $$status"; \
+	elif [ $$status -eq 0 ] && { grep -q '^FAIL ' $(CHECKS_DIR)/$(1).log || ! grep -q '^PASS ' $(CHECKS_DIR)/$(1).log; }; then \
+		echo "FAIL $(1): no clean verdict in $(CHECKS_DIR)/$(1).log"; status=1; \
+	fi; \
+	echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+endef
+
+# $(call expect_failure,NAME,COMMAND) runs a check on its bad case, which must end in a FAIL line
+# on its figures, not in a failure to run.
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	timeout $(CHECK_TIME_LIMIT) $(2) > $(CHECKS_DIR)/$(1)-bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep '^FAIL ' $(CHECKS_DIR)/$(1)-bad.log | grep -vq 'could not run'; then \
+		grep '^FAIL ' $(CHECKS_DIR)/$(1)-bad.log | sed 's/^/bad case: /'; \
+	else \
+		tail -n 20 $(CHECKS_DIR)/$(1)-bad.log; echo "FAIL $(1): the bad case did not fail on its figures"; exit 1; \
+	fi
+endef
+
+# layout timing, in the router's shell
+# $(call timing_env,DATABASE,SPEF,FUNC_SDC,SHIFT_SDC)
+timing_env = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(1) CHECK_SPEF='$(2)' FUNC_SDC=$(3) SHIFT_SDC=$(4) \
+	CHECK_OUT=$(CHECKS_DIR)
+
+.PHONY: checks checks-bad $(CHECKS)
+
+# Every check runs even when one before it fails, and all read the same database.
+checks:
+	@echo "checks on $(CHECK_DB), parasitics $(or $(CHECK_SPEF),estimated)"
+	@failed=0; passed=0; \
+	for check in checks-bad $(CHECKS); do \
+		if $(MAKE) -s --no-print-directory $$check CHECK_DB=$(CHECK_DB) CHECK_SPEF='$(CHECK_SPEF)'; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# netlist and DEF of the database
+CHECK_VIEWS = $(CHECKS_DIR)/$(notdir $(basename $(CHECK_DB)))
+
+.PHONY: layout-views
+layout-views:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECK_VIEWS).v $(CHECK_VIEWS).def
+	@$(call timing_env,$(CHECK_DB),,$(FUNC_SDC),$(SHIFT_SDC)) CHECK_VIEWS=$(CHECK_VIEWS) \
+		$(call place_and_route,scripts/write_views.tcl) > $(CHECKS_DIR)/layout_views.log 2>&1 \
+		|| { tail -n 5 $(CHECKS_DIR)/layout_views.log; echo "FAIL layout views: none written from $(CHECK_DB)"; exit 1; }
+
+# scan shift
+scan_shift = python3 scripts/scan_shift.py --platform-dir $(PLATFORM_DIR) \
+	--models tests/cases/asap7_sequential.v $(MACRO_MODELS) --testbench tests/scan_shift/scan_shift_tb.sv \
+	--simulate '$(call simulate_gates,$(1)/files.f,scan_shift_tb)' --out $(1)
+
+scan-shift: layout-views
+	$(call run_check,scan-shift,$(call scan_shift,$(CHECKS_DIR)/scan_shift) --netlist $(CHECK_VIEWS).v \
+		--chains $(SCAN_CHAIN_REPORT))
+
+# four-state reset, on the synthesized netlist and on the layout's
+xprop = python3 scripts/xprop.py --platform-dir $(PLATFORM_DIR) --models $(MACRO_MODELS) \
+	--testbench tests/xprop/xprop_tb.sv --simulate '$(call simulate_gates,$(1)/files.f,xprop_tb)' --out $(1)
+
+xprop: layout-views
+	@status=0; \
+	$(MAKE) -s --no-print-directory xprop-synth || status=1; \
+	$(MAKE) -s --no-print-directory xprop-layout || status=1; \
+	exit $$status
+
+.PHONY: xprop-synth xprop-layout
+xprop-synth:
+	$(call run_check,xprop-synth,$(call xprop,$(CHECKS_DIR)/xprop_synth) --netlist $(SYNTH_NETLIST))
+
+xprop-layout:
+	$(call run_check,xprop-layout,$(call xprop,$(CHECKS_DIR)/xprop_layout) --netlist $(CHECK_VIEWS).v)
+
+# hold at TT, both modes
+hold-tt:
+	$(call run_check,hold-tt,$(call timing_env,$(CHECK_DB),$(CHECK_SPEF),$(FUNC_SDC),$(SHIFT_SDC)) \
+		CHECK_CORNER=TT CHECK_VERDICT=hold-tt $(call place_and_route,scripts/hold_slack.tcl))
+
+# hold-fixing cells, with the worst hold slack of every corner and mode as figures
+hold_fix = sh -c 'for corner in SS TT FF; do \
+	CHECK_CORNER=$$corner $(call place_and_route,scripts/hold_slack.tcl) || exit 1; done; \
+	$(call place_and_route,scripts/hold_fix.tcl)'
+
+hold-fix:
+	$(call run_check,hold-fix,$(call timing_env,$(CHECK_DB),$(CHECK_SPEF),$(FUNC_SDC),$(SHIFT_SDC)) $(hold_fix))
+
+# SLVT share
+vt-share: layout-views
+	$(call run_check,vt-share,python3 scripts/vt_share.py --netlist $(CHECK_VIEWS).v)
+
+# skew and insertion delay at the slow corner
+clock-tree:
+	$(call run_check,clock-tree,$(call timing_env,$(CHECK_DB),$(CHECK_SPEF),$(FUNC_SDC),$(SHIFT_SDC)) \
+		$(call place_and_route,scripts/clock_tree.tcl))
+
+# outline and utilization, by the floorplan check's own items
+floorplan_figures = $(check_floorplan) --pin-order $(PIN_ORDER) --only outline --only utilization \
+	--only start_utilization
+
+floorplan-figures: layout-views
+	$(call run_check,floorplan-figures,$(floorplan_figures) --def $(CHECK_VIEWS).def --netlist $(SYNTH_NETLIST))
+
+# bad cases
+# bad_rob_top holds a broken chain and a valid without reset. skewed_block is a small placed block
+# whose lclk capture flop hangs eight buffers behind its launch flop, with hold buffers, SLVT cells,
+# a 2:1 die and a low utilization.
+SKEWED := $(CHECK_CASES)/skewed_block
+skewed_timing = $(call timing_env,$(SKEWED)/skewed_block.def,,$(SKEWED)/skewed_func.sdc,$(SKEWED)/skewed_shift.sdc) \
+	CHECK_OUT=$(CHECKS_DIR)/bad
+
+checks-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(call expect_failure,scan-shift,$(call scan_shift,$(CHECKS_DIR)/scan_shift_bad) \
+		--netlist $(CHECK_CASES)/bad_rob_top/rob_top.v --chains $(CHECK_CASES)/bad_rob_top/scan_chains.rpt)
+	$(call expect_failure,xprop,$(call xprop,$(CHECKS_DIR)/xprop_bad) --netlist $(CHECK_CASES)/bad_rob_top/rob_top.v)
+	$(call expect_failure,hold-tt,$(skewed_timing) CHECK_CORNER=TT CHECK_VERDICT=hold-tt \
+		$(call place_and_route,scripts/hold_slack.tcl))
+	$(call expect_failure,hold-fix,$(skewed_timing) $(hold_fix))
+	$(call expect_failure,clock-tree,$(skewed_timing) $(call place_and_route,scripts/clock_tree.tcl))
+	$(call expect_failure,vt-share,python3 scripts/vt_share.py --netlist $(SKEWED)/skewed_block.v)
+	$(call expect_failure,floorplan-figures,$(floorplan_figures) --def $(SKEWED)/skewed_block.def \
+		--netlist $(SKEWED)/skewed_block.v)
