@@ -66,9 +66,9 @@ print-%:
 # checks
 .PHONY: check bench mutants model early early-synth floorplan-check ci
 
-# The project's test command: the lock, the design description, every bench run and the mutants.
+# The project's test command: the lock, the design description, every bench run, coverage and the mutants.
 check:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-check
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-check
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
