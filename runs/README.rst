@@ -16,6 +16,7 @@ Run              Commit  SLOTS      Stage reached           WNS (ps) TNS (ps) Ho
 Synthesis run 1  ab74b6e 256 to 188 synthesis               estimate                                    13,900 at 256 slots
 Placement run 1  910d346 256        placement               -7.4     -60.6                              14,403 synthesized
 Placement run 2  ab74b6e 188        placement               +9.2     0                                  11,325 synthesized
+Placement run 3  4bd8b05 188        placement               -21.7    -51.3                              11,314 synthesized
 Bench run 1      b1203b1 188        bench                                                               (rsp_per_cycle 0.9878)
 Clock tree run 1 b1203b1 188        clock tree              -8.9     -9.5     +3.7                      14,104
 Routing run 1    b1203b1 188        detailed route, stopped -491.4   -98,300  -21.4     520      88,067 14,573
