@@ -318,3 +318,90 @@ macro output goes to a register placed near the macro, and the link memory's
 output goes straight to the release engine beside it. The Liberty charges
 1.345 pJ on every clock edge, so every macro clock passes a clock gate that is
 open only when the macro is accessed.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) an lclk stage of 640 ps loses 20 ps to
+setup uncertainty, about 45 ps to a flop's clock-to-output, about 20 ps to its
+setup, 5% of the data path and of the unshared clock to the on-chip
+variation derate, and up to 60 ps of skew between unrelated branches. That
+leaves about 450 ps of logic and wire per stage. The release decision's
+registers sit in one cluster on one clock branch, which gives back most of
+the skew. The tightest stages are the release decision (the C3 compares and
+the C4 choice), the tag CAM with its encoder, the allocation search, and the
+link memory's read address, whose setup in the macro's view is 50 ps.
+
+The port budgets leave the block what the neighbor does not use, less the
+uncertainty and the derate on the port register's own clock (5% of a 380 ps
+insertion delay costs 19 ps). For the response input that is 640 - 256 - 20 -
+19 = 345 ps, of which the register's setup and the input buffer take about
+35 ps, so some 310 ps remain; the descriptor input and the response output
+keep about 250 and 255 ps. Every port is therefore registered within a few
+tens of microns of its pin. At the fast corner the same short paths need hold buffers, which
+count against the 7% budget for hold-fixing area.
+
+Floorplan
+---------
+
+All wide traffic leaves and returns through the south edge, where both
+neighbors abut, so the floorplan is built in bands from south to north. The
+outline is 2.2:1 with the south edge long, and the core is sized from the
+synthesized netlist at 62% utilization counting cells and macros. At 188
+slots that is about 11,300 um2 of cells and 14,836 um2 of macros, so the core
+is about 307 x 137 um (Placement run 3 gives the exact figures).
+
+============== ===================================================================
+Band           Contents
+============== ===================================================================
+south, 34 um   port registers, arrival stages, merge logic, the FIFO row of nine
+               64x64 macros between the NoC pins (west) and the link pins (east)
+middle, 47 um  the buffer row: eight 64x256 macros in four bank pairs
+north, 64 um   link memory and the release cluster at mid-width, tracker, slot
+               table, release engine, ring node at the west edge and its output
+               register at the east edge
+============== ===================================================================
+
+Every macro has its signal pins on its west edge (M4). A FinFET process keeps
+its fins in one direction over the whole die, so no macro is turned by 90
+degrees; each is placed as drawn or mirrored. The two macros of each buffer
+bank face each other, one mirrored, across a shared pin channel of at least
+10 um, and the FIFO macros stand in mirrored pairs around channels of 10 um in
+the same way. The wiring from the datapath to the buffer row crosses over the
+macros on M5 to M7. The link memory stands at mid-width above the buffer row,
+over the FIFO channel nearest the middle, so that no column stacks three
+macros, with the release cluster (pending vector, C3 and C4 stages, retiring
+slot, candidate) fenced beside it. The FIFO read pointer and read clock gate
+are fenced beside the NoC pins, because ``noc_rsp_ready`` reaches them through
+logic.
+
+The NoC pins run in ascending bit order over the west part of the south edge
+and the link pins over its east part, byte-interleaved by lane (byte 0 of
+lanes 0 to 7, then byte 1, and so on). The ring enters on the west edge and
+leaves on the east edge, and the test pins and ``tclk`` are on the north
+edge. The order is generated into a committed pin-order file, which the
+floorplan places from and the floorplan check compares against.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, straps on M5
+to M7, an M8/M9 mesh fed as from the die's bumps, and straps over every macro
+that join its M4 power pins from above.
+
+Clock trees and scan
+--------------------
+
+Each functional clock passes its root mux and then gets its own tree, with at
+most 60 ps of skew and, on lclk and nclk, at most 380 ps of insertion delay at
+the slow corner, to match the neighbors. Every macro clock pin is behind its
+own clock gate, so the tree builder balances the macros with the registers
+around them. The FIFO macros' write pins hang on the lclk tree and their read
+pins on the nclk tree. The constraints are read again after the tree is
+built, so that the port budgets count from the mean clock arrival.
+
+Every flip-flop except the six of the three reset synchronizers, which have
+an asynchronous reset and so no scan twin in ASAP7, is swapped for its scan
+twin after the floorplan. After a first global placement the flops are
+stitched by location into 16 chains of 1153 or 1154 flops. A chain that
+passes from one clock tree to another gets a lockup latch there, and no chain
+ends on a synchronizer's first stage. In shift mode ``tclk`` clocks every
+root. The design is one level, so no flat timing across a hierarchy is
+needed.
