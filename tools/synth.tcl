@@ -48,7 +48,8 @@ set_dont_touch [get_cells {u_lclk_mux u_nclk_mux u_rclk_mux}]
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 # results
 write_netlist -flat -paths $out_dir/synth.v

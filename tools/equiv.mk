@@ -1,0 +1,80 @@
+# Equivalence of the synthesized and placed netlists with the RTL
+
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_JOB := tools/equiv_job.yaml
+EQUIV_BUDGET := 300
+EQUIV_SYNTH_STAGES := synth/stages
+
+# libraries, as tools/synth.tcl reads them
+comma := ,
+EQUIV_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBS := $(foreach flavour,$(subst $(comma), ,$(SYNTH_FLAVOURS)), \
+	$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib.gz)) \
+	$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+	$(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(EQUIV_LIB_DIR)/$(macro).lib)
+EQUIV_LIBERTY := $(subst ' ','$(comma) ',$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
+
+# $(call write_reference,NAME,OPTIONS) writes the RTL as the reference $(EQUIV_DIR)/NAME.v, with its
+# black-box list and findings beside it.
+define write_reference
+	mkdir -p $(EQUIV_DIR); \
+	$(SYNTH) ref --top rob_top $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) $(2) \
+		--findings $(EQUIV_DIR)/$(1)_findings.txt -o $(EQUIV_DIR)/$(1).v $(RTL) > $(EQUIV_DIR)/$(1).log 2>&1 \
+		|| { tail -n 20 $(EQUIV_DIR)/$(1).log; echo "equiv: no reference $(1).v"; exit 1; }
+endef
+
+# $(call prove_netlist,NAME,GOLDEN,CANDIDATE,CONSTANTS,BUDGET) fills in the job NAME.yaml and runs
+# it in a subshell that exits with the checker's own code, where only 0 is a pass. The checker
+# refuses a path through a symbolic link (build may be one) and inputs in its working folder, so it
+# runs in the real $(BUILD) and every path in the job is relative to that. The timeout catches a
+# run that overruns its own budget.
+define prove_netlist
+	( cd "$$(realpath $(BUILD))"; \
+	sed -e "s|@GOLDEN@|$(2)|g" -e "s|@CANDIDATE@|$(3)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
+		-e "s|@HINTS@|$(EQUIV_SYNTH_STAGES)|" -e "s|@CONSTANTS@|$(4)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		-e "s|@BUDGET@|$(5)|" -e "s|@REPORT@|equiv/$(1).json|" -e "s|@LOG@|equiv/$(1).log|" \
+		$(abspath $(EQUIV_JOB)) > equiv/$(1).yaml; \
+	start=$$(date +%s); status=0; \
+	timeout $$(( $(5) + 60 )) $(call prove_equal,equiv/$(1).yaml) > equiv/$(1).out 2>&1 || status=$$?; \
+	verdict=$$(sed -n 's/.*Verdict: //p' equiv/$(1).out | tail -n 1); \
+	if [ $$status -eq 124 ]; then verdict="timed out after $$(( $(5) + 60 )) s"; fi; \
+	echo "equiv $(1): $${verdict:-no verdict, exit $$status}"; \
+	echo "equiv $(1): exit $$status after $$(( $$(date +%s) - start )) s at $(EQUIV_THREADS) threads"; \
+	exit $$status )
+endef
+
+.PHONY: equiv equiv-layout equiv-bad
+
+equiv: $(SYNTH_NETLIST)
+	@$(call write_reference,ref)
+	@$(call prove_netlist,synth,equiv/ref.v,synth/synth.v,,$(EQUIV_BUDGET))
+
+# placed netlist
+# Tap cells have no function and no Liberty, and the scan outputs carry the stitched chains, which
+# the RTL ties to 0. Both go from a copy of the netlist, and scan_out from the reference too.
+EQUIV_PLACED := $(CHECKS_DIR)/place.v
+
+equiv-layout: $(LAYOUT)/place.odb
+	@$(MAKE) -s --no-print-directory layout-views CHECK_DB=$(LAYOUT)/place.odb
+	@$(call write_reference,ref_layout,--remove-port scan_out)
+	@sed -e '/^ *TAPCELL_/d' -e '/^ *output \[15:0\] scan_out;$$/d' -e '/^ *assign scan_out\[/d' \
+		-e '1,/^ *scan_out);$$/{s/^\( *\)scan_in,$$/\1scan_in);/;/^ *scan_out);$$/d}' \
+		$(EQUIV_PLACED) > $(EQUIV_DIR)/place.v
+	@! grep -q 'scan_out[[;)]' $(EQUIV_DIR)/place.v || { echo "equiv: scan_out is still in $(EQUIV_DIR)/place.v"; exit 1; }
+	@$(call prove_netlist,place,equiv/ref_layout.v,equiv/place.v,scan_en: 0$(comma) scan_mode: 0,$(EQUIV_BUDGET))
+
+# bad inputs
+# Each must fail: the synthesized netlist with its first AND2x2 turned into an OR2x2 must be found
+# unequal (exit 1), and a missing netlist and a budget of 5 s must end in no pass.
+equiv-bad: $(SYNTH_NETLIST)
+	@$(call write_reference,ref)
+	@sed '0,/^\( *\)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /' $(SYNTH_NETLIST) > $(EQUIV_DIR)/bad_gate.v
+	@! cmp -s $(SYNTH_NETLIST) $(EQUIV_DIR)/bad_gate.v || { echo "equiv-bad: no AND2x2 to change"; exit 1; }
+	@status=0; $(call prove_netlist,bad_gate,equiv/ref.v,equiv/bad_gate.v,,$(EQUIV_BUDGET)) || status=$$?; \
+	[ $$status -eq 1 ] || { echo "equiv-bad: the changed gate ended in exit $$status, not 1"; exit 1; }
+	@rm -f $(EQUIV_DIR)/missing.v
+	@status=0; $(call prove_netlist,bad_missing,equiv/ref.v,equiv/missing.v,,$(EQUIV_BUDGET)) || status=$$?; \
+	[ $$status -ne 0 ] || { echo "equiv-bad: a missing netlist passed"; exit 1; }
+	@status=0; $(call prove_netlist,bad_budget,equiv/ref.v,synth/synth.v,,5) || status=$$?; \
+	[ $$status -ne 0 ] || { echo "equiv-bad: a 5 s budget passed"; exit 1; }
+	@echo "equiv-bad: every bad input failed"
