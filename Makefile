@@ -59,6 +59,9 @@ PLACED_TIMING ?= $(BUILD)/layout/reports/placed_slack.txt
 # checks of the targets that sign-off leaves out
 include scripts/checks.mk
 
+# equivalence of the synthesized and placed netlists with the RTL
+include tools/equiv.mk
+
 .PHONY: print-%
 print-%:
 	@echo '$($*)'
