@@ -349,17 +349,19 @@ neighbors abut, so the floorplan is built in bands from south to north. The
 outline is 2.2:1 with the south edge long, and the core is sized from the
 synthesized netlist at 62% utilization counting cells and macros. At 188
 slots that is about 11,300 um2 of cells and 14,836 um2 of macros, so the core
-is about 307 x 137 um (Placement run 3 gives the exact figures).
+is about 307 x 137 um (Placement run 4 gives the exact figures).
 
 ============== ===================================================================
 Band           Contents
 ============== ===================================================================
-south, 34 um   port registers, arrival stages, merge logic, the FIFO row of nine
-               64x64 macros between the NoC pins (west) and the link pins (east)
+south, 48 um   a 5.4 um channel along the edge, the FIFO row of nine 64x64
+               macros on it between the NoC pins (west) and the link pins
+               (east), and a 14.7 um strip above it, holding the port
+               registers, arrival stages, merge logic and the FIFO read side
 middle, 47 um  the buffer row: eight 64x256 macros in four bank pairs
-north, 64 um   link memory and the release cluster at mid-width, tracker, slot
-               table, release engine, ring node at the west edge and its output
-               register at the east edge
+north, 42 um   tracker and slot table, the ring node at the west edge, and at
+               the east end the link memory with the release cluster and the
+               release engine fenced beside it
 ============== ===================================================================
 
 Every macro has its signal pins on its west edge (M4). A FinFET process keeps
@@ -367,19 +369,25 @@ its fins in one direction over the whole die, so no macro is turned by 90
 degrees; each is placed as drawn or mirrored. The two macros of each buffer
 bank face each other, one mirrored, across a shared pin channel of at least
 10 um, and the FIFO macros stand in mirrored pairs around channels of 10 um in
-the same way. The wiring from the datapath to the buffer row crosses over the
-macros on M5 to M7. The link memory stands at mid-width above the buffer row,
-over the FIFO channel nearest the middle, so that no column stacks three
-macros, with the release cluster (pending vector, C3 and C4 stages, retiring
-slot, candidate) fenced beside it. The FIFO read pointer and read clock gate
-are fenced beside the NoC pins, because ``noc_rsp_ready`` reaches them through
-logic.
+the same way. Over a macro only M6 runs horizontally (the macros block M1 to
+M4), so the floorplan keeps horizontal room beside the macro rows: the FIFO
+read data leave at the bottom of each macro and run west to the NoC pins
+through the channel under the FIFO row, and the buffer's read and write data
+leave at the bottom of the buffer row into the strip above the FIFO row. The
+wiring from the datapath to the buffer row otherwise crosses over the macros
+on M5 to M7. The link memory stands at the east end of the north band, where
+no east-west traffic crosses it, and the release cluster (pending vector, C3
+and C4 stages, retiring slot, candidate) and the release engine are fenced
+west of its pin channel, because the engine reads it every cycle without a
+register. The FIFO read pointer and read clock gate are fenced beside the NoC
+pins, because ``noc_rsp_ready`` reaches them through logic. Routing run 2
+gives the reasons for these choices.
 
 The NoC pins run in ascending bit order over the west part of the south edge
 and the link pins over its east part, byte-interleaved by lane (byte 0 of
 lanes 0 to 7, then byte 1, and so on). The ring enters on the west edge and
-leaves on the east edge, and the test pins and ``tclk`` are on the north
-edge. The order is generated into a committed pin-order file, which the
+leaves on the east edge above the link memory, and the test pins and
+``tclk`` are on the north edge. The order is generated into a committed pin-order file, which the
 floorplan places from and the floorplan check compares against.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, straps on M5

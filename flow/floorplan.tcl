@@ -166,19 +166,22 @@ foreach line $pin_lines {
   }
 }
 set fifo_x0 [expr {$x0 + ($core_width - $fifo_row_width) * $noc_pins / double($noc_pins + $link_pins)}]
+# The read data pins sit at the bottom of each FIFO macro and all run west to the NoC pins, so the
+# row stands on a channel of its own along the south edge. Cells may sit in it, so that the read
+# registers can stand under their macros and long read nets can be buffered. Off the die edge the
+# macros land 24 nm above the row that they are asked for, so the keep-outs take the placed boxes.
+set fifo_y [expr {$y0 + [snap_up $fifo_south_channel $row_height]}]
 set x $fifo_x0
-set fifo_channel_centers {}
 for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
-  set west [place_fixed_macro [lindex $fifo_macros [expr {2 * $pair}]] $x $y0 MY]
+  set west [place_fixed_macro [lindex $fifo_macros [expr {2 * $pair}]] $x $fifo_y MY]
   set east [place_fixed_macro [lindex $fifo_macros [expr {2 * $pair + 1}]] \
-    [expr {[um [$west xMax]] + $fifo_channel}] $y0 R0]
-  keep_out [um [$west xMax]] $y0 [um [$east xMin]] [expr {$y0 + $fifo_height}]
-  lappend fifo_channel_centers [expr {([um [$west xMax]] + [um [$east xMin]]) / 2}]
+    [expr {[um [$west xMax]] + $fifo_channel}] $fifo_y R0]
+  keep_out [um [$west xMax]] [um [$west yMin]] [um [$east xMin]] [um [$west yMax]]
   set x [um [$east xMax]]
 }
-set last [place_fixed_macro [lindex $fifo_macros end] $x $y0 MY]
+set last [place_fixed_macro [lindex $fifo_macros end] $x $fifo_y MY]
 set fifo_x1 [expr {[um [$last xMax]] + $fifo_channel / 2}]
-keep_out [um [$last xMax]] $y0 $fifo_x1 [expr {$y0 + $fifo_height}]
+keep_out [um [$last xMax]] [um [$last yMin]] $fifo_x1 [um [$last yMax]]
 
 # Buffer row across the whole core above the south band, bank pairs (MY, R0) back to back.
 # The channels take all the width that the macros leave, less what snapping to sites may cost,
@@ -205,25 +208,17 @@ for {set pair 0} {$pair < $buffer_pairs} {incr pair} {
 set buffer_bottom [um [$east yMin]]
 set buffer_top [um [$east yMax]]
 
-# Link memory on the buffer row, pins west toward the release engine, centred over the FIFO
-# channel nearest mid-width. Stacked on a FIFO macro and a buffer macro it left horizontal wires
-# no layer but M6 over 108 of the core's 137 um, and global routing overflowed 1,147 gcell edges
-# in that column.
+# Link memory at the east end of the north band, pins west toward the release cluster and engine.
+# At mid-width it left the north band's busiest column only M6 over 34 um, and that column
+# overflowed in global routing.
 set link_master [[ord::get_db] findMaster fakeregfile_128x64]
-set middle [expr {$x0 + $core_width / 2}]
-set link_center [lindex $fifo_channel_centers 0]
-foreach center $fifo_channel_centers {
-  if {abs($center - $middle) < abs($link_center - $middle)} {
-    set link_center $center
-  }
-}
-set link_x [expr {$link_center - [um [$link_master getWidth]] / 2}]
+set link_x [expr {$x0 + [snap_down [expr {$core_width - [um [$link_master getWidth]]}] $site_width]}]
 set link_box [place_fixed_macro [lindex $link_macros 0] $link_x $buffer_top R0]
 keep_out [expr {[um [$link_box xMin]] - $link_pin_channel}] [um [$link_box yMin]] \
   [um [$link_box xMin]] [um [$link_box yMax]]
 
-puts [format "bands: south %.2f um, buffer row %.2f to %.2f um, north %.2f um; channels FIFO %.2f, buffer %.2f um" \
-  [expr {$buffer_bottom - $y0}] [expr {$buffer_bottom - $y0}] [expr {$buffer_top - $y0}] [expr {$y1 - $buffer_top}] \
+puts [format "bands: south %.2f um (FIFO row %.2f to %.2f um), buffer row %.2f to %.2f um, north %.2f um; channels FIFO %.2f, buffer %.2f um" \
+  [expr {$buffer_bottom - $y0}] [expr {$fifo_y - $y0}] [expr {$fifo_y + $fifo_height - $y0}] [expr {$buffer_bottom - $y0}] [expr {$buffer_top - $y0}] [expr {$y1 - $buffer_top}] \
   $fifo_channel $buffer_channel]
 
 # Fences. Legalization keeps every other cell out of a region, so each box is sized to its own
@@ -269,6 +264,27 @@ set cluster_x1 [expr {[um [$link_box xMin]] - $link_pin_channel}]
 make_fence release_cluster $cluster_insts $cluster_area [expr {$cluster_x1 - $cluster_width}] $buffer_top \
   $cluster_x1 [expr {$buffer_top + $cluster_height}]
 
+# The release engine reads the link memory every cycle, and unfenced the placer puts it at either
+# edge of the core, up to 280 um from the memory. Its box stands west of the release cluster and
+# fills the north band.
+lassign [fence_members $release_engine_patterns] engine_candidates
+set cluster_names [dict create]
+foreach inst $cluster_insts {
+  dict set cluster_names [$inst getName] 1
+}
+set engine_insts {}
+set engine_area 0.0
+foreach inst $engine_candidates {
+  if {![dict exists $cluster_names [$inst getName]]} {
+    lappend engine_insts $inst
+    set master [$inst getMaster]
+    set engine_area [expr {$engine_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set engine_x1 [expr {$cluster_x1 - $cluster_width}]
+set engine_width [snap [expr {$engine_area / $fence_density / ($y1 - $buffer_top)}] $site_width]
+make_fence release_engine $engine_insts $engine_area [expr {$engine_x1 - $engine_width}] $buffer_top $engine_x1 $y1
+
 # The FIFO read pointer follows noc_rsp_ready within the same nclk cycle, so it and the read clock
 # gate sit west of the FIFO row, at the NoC group's end of the south edge.
 lassign [fence_members $noc_read_patterns] read_insts read_area
@@ -282,7 +298,7 @@ set pin_spans [dict create \
   {south noc} [list $x0 $fifo_x0] \
   {south link} [list $fifo_x1 $x1] \
   {west ring} [list $buffer_top $y1] \
-  {east ring} [list $buffer_top $y1] \
+  {east ring} [list [expr {[um [$link_box yMax]] + $macro_halo}] $y1] \
   {north test} [list $x0 $x1]]
 set pin_groups [dict create]
 foreach line $pin_lines {

@@ -57,7 +57,8 @@ set site_name asap7sc7p5t
 set core_utilization 0.62
 set outline_ratio 2.2
 set core_margin 2.16
-set south_band_height 34.0
+set south_band_height 48.0
+set fifo_south_channel 5.4
 set fifo_channel 10.0
 set pin_channel_min 10.0
 set link_pin_channel 3.0
@@ -78,6 +79,9 @@ set release_cluster_patterns {
   *u_release?cand_slot_q* *u_release?cand_valid_q* *u_release?cand_onehot_q* *u_release?cand_high_q*
   *u_release?cand_low_q*
 }
+
+# release engine, beside the release cluster
+set release_engine_patterns {*u_core?u_release?*}
 
 # NoC read side of the response FIFO (read pointer and read clock gate), kept beside the NoC pins
 # whose ready it follows
