@@ -21,4 +21,5 @@ Bench run 1      b1203b1 188        bench                                       
 Clock tree run 1 b1203b1 188        clock tree              -8.9     -9.5     +3.7                      14,104
 Routing run 1    b1203b1 188        detailed route, stopped -491.4   -98,300  -21.4     520      88,067 14,573
 Routing run 2    b1203b1 188        global route, variant B -69.5    -1,789   +5.7      15              4.45% hold cells
+Placement run 4  1b1131f 188        placement               -5.4     -10.1                              11,314 synthesized
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
