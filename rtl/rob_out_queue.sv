@@ -2,10 +2,12 @@
 //
 // A FIFO read takes two nclk cycles to reach the read register, so the
 // queue counts every response it has claimed: the one in the macros, the
-// one in the read register and up to two in its own entries. It reads the
-// FIFO while fewer than three are claimed after this cycle's take, which
-// keeps noc_rsp_valid high at full rate and never leaves a response
-// without a place. The head entry drives the port and holds until taken.
+// one in the read register and up to three in its own entries. It reads the
+// FIFO while fewer than four are claimed at the start of the cycle. The
+// decision reads registers only, so noc_rsp_ready never reaches the FIFO's
+// read clock gate; the third entry pays for the cycle that the decision
+// lags the take, and keeps noc_rsp_valid high at full rate. The head entry
+// drives the port and holds until taken.
 module rob_out_queue
   import rob_pkg::*;
 (
@@ -24,62 +26,56 @@ module rob_out_queue
   input  logic                  head_ready
 );
 
+  localparam int ENTRIES = 3;
+
   logic                  read_pending;
   logic                  data_valid;
   logic                  data_move;
-  logic                  second_valid;
-  logic [RSP_W-1:0]      second;
   logic                  take;
   logic [1:0]            entries;
+  logic [1:0]            write_index;
   logic [2:0]            claimed;
+  logic [RSP_W-1:0]      entry [ENTRIES];
 
   // Take and refill
-  // The read decision uses this cycle's take, so noc_rsp_ready reaches the
-  // read clock gate's enable combinationally. The gate latches its enable
-  // in the low phase, so this path still has the whole cycle.
+  // With at most four claimed, a response in the read register always has
+  // an entry or leaves it in the cycle that the next read lands.
   assign take = head_valid && head_ready && port_enable;
-  assign entries = {1'b0, head_valid} + {1'b0, second_valid};
   assign claimed = {2'b0, read_pending} + {2'b0, data_valid} + {1'b0, entries};
-  assign fifo_read = fifo_not_empty && (claimed < 3'd3 || (claimed == 3'd3 && take));
-  assign data_move = data_valid && (entries != 2'd2 || take);
+  assign fifo_read = fifo_not_empty && claimed < 3'd4;
+  assign data_move = data_valid && (entries != 2'(ENTRIES) || take);
+  assign write_index = take ? entries - 2'd1 : entries;
 
   always_ff @(posedge clk) begin
     if (flush) begin
       read_pending <= 1'b0;
       data_valid <= 1'b0;
+      entries <= '0;
     end else begin
       read_pending <= fifo_read;
       data_valid <= read_pending || (data_valid && !data_move);
+      entries <= entries - 2'(take) + 2'(data_move);
     end
   end
 
-  // Head and second entry
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      head_valid <= 1'b0;
-      second_valid <= 1'b0;
-    end else if (!head_valid || take) begin
-      head_valid <= second_valid || data_move;
-      second_valid <= second_valid && data_move;
-    end else begin
-      second_valid <= second_valid || data_move;
+  // Entries, the head first
+  // A take moves every entry one place towards the head; a response from
+  // the read register goes to the first place left free.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (data_move && write_index == 2'(i))
+        entry[i] <= fifo_data;
+      else if (take && i < ENTRIES - 1)
+        entry[i] <= entry[(i < ENTRIES - 1) ? i + 1 : i];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((!head_valid || take) && second_valid)
-      {head_status, head_tag, head_data} <= second;
-    else if ((!head_valid || take) && data_move)
-      {head_status, head_tag, head_data} <= fifo_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (data_move && (second_valid ? take : head_valid && !take))
-      second <= fifo_data;
-  end
+  assign head_valid = entries != '0;
+  assign {head_status, head_tag, head_data} = entry[0];
 
   // Checks
   a_read_register_free: assert property (@(posedge clk) disable iff (!port_enable) !read_pending || !data_valid || data_move);
+  a_entries_bound: assert property (@(posedge clk) entries <= 2'(ENTRIES));
   a_head_held: assert property (@(posedge clk) disable iff (!port_enable) !$past(head_valid && !take && !flush) || (head_valid && {head_status, head_tag, head_data} == $past({head_status, head_tag, head_data})));
 
 endmodule

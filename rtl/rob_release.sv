@@ -77,6 +77,7 @@ module rob_release
   // walk queue
   logic [SLOT_W-1:0]     queue_q [SLOTS];
   logic [SLOT_W-1:0]     head_third_q;
+  logic [SLOT_W-1:0]     queue_third;
   logic [SLOT_W-1:0]     tail_q;
   logic [SLOT_W:0]       count_q;
   logic [SLOT_W-1:0]     walk_next_q;
@@ -300,6 +301,10 @@ module rob_release
     end
   end
 
+  // The third entry of the walk queue. The index stays below SLOTS; the
+  // compare keeps a read past the array out of the logic.
+  assign queue_third = (head_third_q < SLOT_W'(SLOTS)) ? queue_q[head_third_q] : '0;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_third_q <= SLOT_W'(2);
@@ -321,7 +326,7 @@ module rob_release
   always_ff @(posedge clk) begin
     if (take_walk) begin
       walk_next_q <= (count_q > (SLOT_W+1)'(1)) ? walk_after_q : insert_slot_q;
-      walk_after_q <= (count_q > (SLOT_W+1)'(2)) ? queue_q[head_third_q] : insert_slot_q;
+      walk_after_q <= (count_q > (SLOT_W+1)'(2)) ? queue_third : insert_slot_q;
     end else begin
       walk_next_q <= (count_q > (SLOT_W+1)'(0)) ? walk_next_q : insert_slot_q;
       walk_after_q <= (count_q > (SLOT_W+1)'(1)) ? walk_after_q : insert_slot_q;

@@ -56,8 +56,11 @@ module rob_ring_node
       read_data[CLASSES-1:0] = class_map;
     if (ring_in_addr == ADDR_CREDIT_LIMIT)
       read_data[CREDIT_W-1:0] = credit_limit;
-    if (counter_hit)
-      read_data = counter_words[counter_index[3:0]];
+    // Each counter word is chosen by its own compare, so no index reads
+    // past the array.
+    for (int i = 0; i < COUNTERS; i++)
+      if (counter_hit && counter_index == RING_ADDR_W'(i))
+        read_data = counter_words[i];
   end
 
   // Register write, a credit limit of 0 becomes 1
