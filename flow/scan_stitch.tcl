@@ -174,6 +174,10 @@ proc place_beside {inst anchor} {
 }
 
 set vt_suffix _ASAP7_75t_R
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_mode_net eq "NULL"} {
+  error "scan_mode has no net to gate the scan outputs with"
+}
 set report [open $report_dir/scan_chains.rpt w]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -251,7 +255,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_member $member
   }
 
-  # The scan output gets a buffer of its own, and its constant driver goes.
+  # The scan output gets an AND gate of its own with scan_mode, so that it stays low outside test
+  # (the chains end on registers without reset), and its constant driver goes.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
@@ -260,8 +265,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set scan_out_net [odb::dbNet_create $block "scan_out_$chain"]
   $scan_out connect $scan_out_net
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2$vt_suffix] "scan_out_buffer_$chain"]
+  set buffer [odb::dbInst_create $block [$db findMaster AND2x2$vt_suffix] "scan_out_gate_$chain"]
   [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm B] connect $scan_mode_net
   [$buffer findITerm Y] connect $scan_out_net
   place_beside $buffer $previous_inst
 
