@@ -1,4 +1,4 @@
-# Equivalence of the synthesized and placed netlists with the RTL
+# Equivalence of the synthesized, placed and final netlists with the RTL
 
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_JOB := tools/equiv_job.yaml
@@ -43,25 +43,30 @@ define prove_netlist
 	exit $$status )
 endef
 
-.PHONY: equiv equiv-layout equiv-bad
+.PHONY: equiv equiv-layout equiv-routed equiv-bad
 
 equiv: $(SYNTH_NETLIST)
 	@$(call write_reference,ref)
 	@$(call prove_netlist,synth,equiv/ref.v,synth/synth.v,,$(EQUIV_BUDGET))
 
-# placed netlist
-# Tap cells have no function and no Liberty, and the scan outputs carry the stitched chains, which
-# the RTL ties to 0. Both go from a copy of the netlist, and scan_out from the reference too.
-EQUIV_PLACED := $(CHECKS_DIR)/place.v
+# layout netlists
+# EQUIV_DB names the database: the placed one by default, the final one for equiv-routed. Tap and
+# filler cells have no function and no Liberty, so they go from a copy of the netlist. The stitched
+# scan outputs pass their chains through an AND gate with scan_mode, so with scan_mode held at 0 they
+# must be 0, as the RTL ties them.
+EQUIV_DB ?= $(LAYOUT)/place.odb
+EQUIV_NAME = $(notdir $(basename $(EQUIV_DB)))
 
-equiv-layout: $(LAYOUT)/place.odb
-	@$(MAKE) -s --no-print-directory layout-views CHECK_DB=$(LAYOUT)/place.odb
-	@$(call write_reference,ref_layout,--remove-port scan_out)
-	@sed -e '/^ *TAPCELL_/d' -e '/^ *output \[15:0\] scan_out;$$/d' -e '/^ *assign scan_out\[/d' \
-		-e '1,/^ *scan_out);$$/{s/^\( *\)scan_in,$$/\1scan_in);/;/^ *scan_out);$$/d}' \
-		$(EQUIV_PLACED) > $(EQUIV_DIR)/place.v
-	@! grep -q 'scan_out[[;)]' $(EQUIV_DIR)/place.v || { echo "equiv: scan_out is still in $(EQUIV_DIR)/place.v"; exit 1; }
-	@$(call prove_netlist,place,equiv/ref_layout.v,equiv/place.v,scan_en: 0$(comma) scan_mode: 0,$(EQUIV_BUDGET))
+equiv-layout: $(EQUIV_DB)
+	@$(MAKE) -s --no-print-directory layout-views CHECK_DB=$(EQUIV_DB)
+	@$(call write_reference,ref)
+	@sed -e '/^ *TAPCELL_/d' -e '/^ *FILLER/d' $(CHECKS_DIR)/$(EQUIV_NAME).v > $(EQUIV_DIR)/$(EQUIV_NAME).v
+	@! grep -q '^ *\(TAPCELL\|FILLER\)' $(EQUIV_DIR)/$(EQUIV_NAME).v || { echo "equiv: physical cells left in $(EQUIV_DIR)/$(EQUIV_NAME).v"; exit 1; }
+	@$(call prove_netlist,$(EQUIV_NAME),equiv/ref.v,equiv/$(EQUIV_NAME).v,scan_en: 0$(comma) scan_mode: 0,$(EQUIV_BUDGET))
+
+# the final netlist of the flow, after routing and fill
+equiv-routed: $(FINAL_DEF)
+	@$(MAKE) -s --no-print-directory equiv-layout EQUIV_DB=$(LAYOUT)/final.odb
 
 # bad inputs
 # Each must fail: the synthesized netlist with its first AND2x2 turned into an OR2x2 must be found
