@@ -51,7 +51,7 @@ link memory               lclk  one 128x64 two-port macro
 output stage              lclk  merge, credit accounting, FIFO write
 response FIFO             lclk, nine 64x64 macros, Gray pointers
                           nclk
-output queue              nclk  two-entry queue behind the FIFO read
+output queue              nclk  three-entry queue behind the FIFO read
 ring node                 rclk  ring hop, registers, copies to lclk and nclk,
                                 counter snapshot
 ========================= ===== ===============================================
@@ -237,8 +237,13 @@ Response FIFO and output queue
 
 The FIFO is 64 entries of 532 bits (data, tag, status) in nine 64x64 register
 files, written on lclk and read on nclk, with Gray pointers synchronized in two
-stages each way. The nclk side reads into a two-entry output queue, so that
-``noc_rsp_valid`` can stay high at full rate despite the read latency.
+stages each way. The nclk side reads into a three-entry output queue, so that
+``noc_rsp_valid`` can stay high at full rate despite the read latency. The
+queue reads the FIFO while fewer than four responses are claimed (in the
+macros' read, the read register and its entries) at the start of a cycle, so
+the read decision and the FIFO's read clock gate take registers only and
+``noc_rsp_ready`` reaches no further than the queue's own entries. The third
+entry covers the cycle by which that decision lags a take.
 
 Resets and the flush
 ~~~~~~~~~~~~~~~~~~~~
@@ -379,9 +384,9 @@ on M5 to M7. The link memory stands at the east end of the north band, where
 no east-west traffic crosses it, and the release cluster (pending vector, C3
 and C4 stages, retiring slot, candidate) and the release engine are fenced
 west of its pin channel, because the engine reads it every cycle without a
-register. The FIFO read pointer and read clock gate are fenced beside the NoC
-pins, because ``noc_rsp_ready`` reaches them through logic. Routing run 2
-gives the reasons for these choices.
+register. Routing run 2 gives the reasons for these choices. The FIFO read
+pointer and read clock gate are no longer fenced beside the NoC pins, since
+``noc_rsp_ready`` no longer reaches them (Routing run 3).
 
 The NoC pins run in ascending bit order over the west part of the south edge
 and the link pins over its east part, byte-interleaved by lane (byte 0 of
@@ -399,7 +404,9 @@ Clock trees and scan
 
 Each functional clock passes its root mux and then gets its own tree, with at
 most 60 ps of skew and, on lclk and nclk, at most 380 ps of insertion delay at
-the slow corner, to match the neighbors. Every macro clock pin is behind its
+the slow corner, to match the neighbors. The tree builder aims at 30 ps of
+skew, since routing and repair widened the lclk spread by about 20 ps over
+the tree stage in Routing runs 2 and 3. Every macro clock pin is behind its
 own clock gate, so the tree builder balances the macros with the registers
 around them. The FIFO macros' write pins hang on the lclk tree and their read
 pins on the nclk tree. The constraints are read again after the tree is
@@ -408,8 +415,9 @@ built, so that the port budgets count from the mean clock arrival.
 Every flip-flop except the six of the three reset synchronizers, which have
 an asynchronous reset and so no scan twin in ASAP7, is swapped for its scan
 twin after the floorplan. After a first global placement the flops are
-stitched by location into 16 chains of 1153 or 1154 flops. A chain that
+stitched by location into 16 chains of 1186 or 1187 flops. A chain that
 passes from one clock tree to another gets a lockup latch there, and no chain
-ends on a synchronizer's first stage. In shift mode ``tclk`` clocks every
-root. The design is one level, so no flat timing across a hierarchy is
+ends on a synchronizer's first stage. Each chain's output passes an AND gate
+with ``scan_mode``, so ``scan_out`` is low outside test. In shift mode ``tclk``
+clocks every root. The design is one level, so no flat timing across a hierarchy is
 needed.

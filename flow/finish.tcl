@@ -28,3 +28,4 @@ foreach scene [scene_names] {
   read_spef -corner $scene $layout_dir/final.spef
 }
 report_stage final
+report_slack_items $report_dir/final_slack_items.txt

@@ -285,14 +285,6 @@ set engine_x1 [expr {$cluster_x1 - $cluster_width}]
 set engine_width [snap [expr {$engine_area / $fence_density / ($y1 - $buffer_top)}] $site_width]
 make_fence release_engine $engine_insts $engine_area [expr {$engine_x1 - $engine_width}] $buffer_top $engine_x1 $y1
 
-# The FIFO read pointer follows noc_rsp_ready within the same nclk cycle, so it and the read clock
-# gate sit west of the FIFO row, at the NoC group's end of the south edge.
-lassign [fence_members $noc_read_patterns] read_insts read_area
-set read_side [snap [expr {sqrt($read_area / $fence_density)}] $row_height]
-set read_x1 [expr {$fifo_x0 - $macro_halo}]
-set read_x0 [snap [expr {$read_x1 - $read_area / $fence_density / $read_side}] $site_width]
-make_fence noc_read $read_insts $read_area $read_x0 $y0 $read_x1 [expr {$y0 + $read_side}]
-
 # Pins, in the order of the pin-order file, spread evenly over each group's stretch of its edge
 set pin_spans [dict create \
   {south noc} [list $x0 $fifo_x0] \

@@ -240,3 +240,29 @@ proc report_congestion {congestion_file file} {
   puts "congestion: [llength $edges] overflowed gcell edges"
   return [llength $edges]
 }
+
+# Worst slack of every scene, side and capture clock, one line an item in ns, such as
+# "setup/func/SS/lclk -0.0123", for the CI's check against the pending list.
+proc report_slack_items {file} {
+  set corner_tags [dict create {*}$::scene_corners]
+  set to_ns [expr {[sta::unit_scale time] * 1e9}]
+  set out [open $file w]
+  foreach scene [scene_names] {
+    regexp {^(\w+)_(\w+)$} $scene -> mode corner
+    foreach {side name} {max setup min hold} {
+      set worst [dict create]
+      foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack] {
+        set clock [get_property $path endpoint_clock]
+        set clock [expr {$clock eq "" || $clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
+          dict set worst $clock $slack
+        }
+      }
+      dict for {clock slack} $worst {
+        puts $out [format "%s/%s/%s/%s %.4f" $name $mode [dict get $corner_tags $corner] $clock [expr {$slack * $to_ns}]]
+      }
+    }
+  }
+  close $out
+}

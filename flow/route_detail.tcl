@@ -20,6 +20,25 @@ detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_lay
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
 puts "antennas: $antenna_violations violations"
 
+# Unrouted nets: a signal net with two or more pins and no wire.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set out [open $report_dir/unrouted_nets.txt w]
+puts $out "unrouted nets: [llength $unrouted]"
+foreach name $unrouted {
+  puts $out $name
+}
+close $out
+puts "router: [llength $unrouted] unrouted nets"
+
 set drc_violations 0
 if {[file exists $drc_report]} {
   set in [open $drc_report]
@@ -29,8 +48,9 @@ if {[file exists $drc_report]} {
 puts "router: $drc_violations violations left"
 
 # A failed route is kept under its own name for inspection, and the stage stops.
-if {$drc_violations > 0 || $antenna_violations > 0} {
+if {$drc_violations > 0 || $antenna_violations > 0 || [llength $unrouted] > 0} {
   write_db $layout_dir/route_detail_failed.odb
-  error "detailed routing left $drc_violations violations and $antenna_violations antenna violations"
+  error "detailed routing left $drc_violations violations, $antenna_violations antenna violations and\
+    [llength $unrouted] unrouted nets"
 }
 write_stage route_detail

@@ -83,12 +83,6 @@ set release_cluster_patterns {
 # release engine, beside the release cluster
 set release_engine_patterns {*u_core?u_release?*}
 
-# NoC read side of the response FIFO (read pointer and read clock gate), kept beside the NoC pins
-# whose ready it follows
-set noc_read_patterns {
-  *u_rsp_fifo?read_binary??[0-9]* *u_rsp_fifo?read_gray??[0-9]* *u_rsp_fifo?read_done* *u_rsp_fifo?u_read_gate?*
-}
-
 # scan
 set scan_chains 16
 # first registers of the rob_sync wrappers, named meta in every instance
@@ -169,7 +163,7 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} {string cat BUFx $size _ASAP7_75t_SL}]
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_wire_layer M5
-set clock_skew_aim 45
+set clock_skew_aim 30
 
 # timing repair, in ps
 # The hold margin covers the gap between the flow's parasitics and sign-off's extraction.
