@@ -3,13 +3,15 @@ include = "signoff/rob.limits.toml"
 design = "design.json"
 
 # CI points layout_def at the placed DEF for the placement and macro checks (-D layout_def=...).
+# A run on another build folder names it with -D build=... and -D layout_def=....
 [vars]
+build = "build/rob"
 layout_def = "build/rob/layout/final.def"
 
 [files]
-synth = "build/rob/synth/synth.v"
+synth = "$build/synth/synth.v"
 def = "$layout_def"
-gds = "build/rob/layout/final.gds"
+gds = "$build/layout/final.gds"
 
 # macros
 # The kit ships no model of fakeram7_64x256 and fakeregfile models with the wrong ports, so each has its own.
