@@ -332,7 +332,7 @@ setup uncertainty, about 45 ps to a flop's clock-to-output, about 20 ps to its
 setup, 5% of the data path and of the unshared clock to the on-chip
 variation derate, and up to 60 ps of skew between unrelated branches. That
 leaves about 450 ps of logic and wire per stage. The release decision's
-registers sit in one cluster on one clock branch, which gives back most of
+C4 registers sit in one cluster on one clock branch, which gives back most of
 the skew. The tightest stages are the release decision (the C3 compares and
 the C4 choice), the tag CAM with its encoder, the allocation search, and the
 link memory's read address, whose setup in the macro's view is 50 ps.
@@ -381,10 +381,14 @@ through the channel under the FIFO row, and the buffer's read and write data
 leave at the bottom of the buffer row into the strip above the FIFO row. The
 wiring from the datapath to the buffer row otherwise crosses over the macros
 on M5 to M7. The link memory stands at the east end of the north band, where
-no east-west traffic crosses it, and the release cluster (pending vector, C3
-and C4 stages, retiring slot, candidate) and the release engine are fenced
-west of its pin channel, because the engine reads it every cycle without a
-register. Routing run 2 gives the reasons for these choices. The FIFO read
+no east-west traffic crosses it, and the release cluster (C4 stage,
+retiring slot, candidate) and the release engine are fenced west of its pin
+channel, because the engine reads it every cycle without a register. Routing
+run 2 gives the reasons for these choices. The pending vector and the C3
+match registers are not fenced. Each of their 188 bits is read or set at its
+own slot in the slot table, which spans the north band, and with both
+vectors in the cluster their 376 nets crowded the north-east corner beyond
+what detailed routing could close (Routing run 3). The FIFO read
 pointer and read clock gate are no longer fenced beside the NoC pins, since
 ``noc_rsp_ready`` no longer reaches them (Routing run 3).
 

@@ -70,11 +70,14 @@ set tap_cell TAPCELL_ASAP7_75t_R
 # fences
 set fence_density 0.5
 
-# Release decision registers, kept in one box beside the link memory: the pending vector, the
-# arrival's match vector, the decision's C4 stage, the retiring slot, and the release candidate
-# that a grant retires. A pattern may match nothing while the RTL changes.
+# Release decision registers, kept in one box beside the link memory: the decision's C4 stage,
+# the retiring slot, and the release candidate that a grant retires. A pattern may match nothing
+# while the RTL changes. The pending vector and the arrival's match vector stay out of the box.
+# Every bit of them has readers or sources at its slot all along the slot table, and with them
+# in the box 376 long nets met in the north-east corner, which detailed routing could not close
+# (Routing run 3).
 set release_cluster_patterns {
-  *u_depcheck?pending_q* *u_depcheck?c3_match* *u_depcheck?c4_pred* *u_depcheck?c4_slot*
+  *u_depcheck?c4_pred* *u_depcheck?c4_slot*
   *u_depcheck?c4_valid* *u_depcheck?c4_hit* *u_depcheck?retire_slot_q* *u_depcheck?retire_valid_q*
   *u_release?cand_slot_q* *u_release?cand_valid_q* *u_release?cand_onehot_q* *u_release?cand_high_q*
   *u_release?cand_low_q*
