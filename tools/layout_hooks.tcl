@@ -4,3 +4,27 @@
 proc hook::clock_tree_options {} {
   return [list -max_skew $::clock_skew_aim]
 }
+
+# Extraction stops at the first short or open unless told to keep going.
+proc hook::faulty_route_extraction_options {} {
+  return [list -allow_connection_faults]
+}
+
+# The router stops a route that does not close once its count falls slowly. A time limit has it
+# go on with new starts while they gain.
+proc hook::route_repair_options {} {
+  return [list -droute_time_limit 900]
+}
+
+# Timing repair on the routed database, with the flow's margins. The link memory's pins keep
+# violations that no route mends, so extraction goes on past the faults they make.
+proc hook::routed_timing_repair {} {
+  repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1200]
+}
+
+# The last count checks the wires as they are and routes nothing.
+proc hook::route_check_options {} {
+  return [list -check_only]
+}
