@@ -119,14 +119,15 @@ floorplan-check-bad:
 # clock tree and routing
 # These stages time both modes at the slow, typical and fast corners. Each reads the database of the
 # one before and writes its own, under a stamp of the same kind as the placement stages.
-ROUTED_STAGES := cts route_global route_detail
+ROUTED_STAGES := cts route_global route_detail route_eco
 FINAL_DEF := $(LAYOUT)/final.def
 FINAL_GDS := $(LAYOUT)/final.gds
 routed_common := $(CONSTRAINTS) flow/reports.tcl $(LAYOUT_HOOKS)
 cts_inputs := $(LAYOUT)/place.odb $(routed_common)
 route_global_inputs := $(LAYOUT)/cts.odb $(routed_common)
 route_detail_inputs := $(LAYOUT)/route_global.odb $(routed_common)
-finish_inputs := $(LAYOUT)/route_detail.odb $(routed_common)
+route_eco_inputs := $(LAYOUT)/route_detail.odb $(routed_common)
+finish_inputs := $(LAYOUT)/route_eco.odb $(routed_common)
 $(foreach stage,$(ROUTED_STAGES),$(eval $(call layout_stage,$(stage))))
 
 $(LAYOUT)/finish.sha256: $(finish_inputs) FORCE
@@ -162,7 +163,7 @@ $(FINAL_GDS): $(LAYOUT)/gds.sha256
 .PHONY: cts route-global route finish gds
 cts: $(LAYOUT)/cts.odb
 route-global: $(LAYOUT)/route_global.odb
-route: $(LAYOUT)/route_detail.odb
+route: $(LAYOUT)/route_eco.odb
 finish: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 

@@ -266,3 +266,42 @@ proc report_slack_items {file} {
   }
   close $out
 }
+
+# Router result: the violations in the router's report, antenna violations and unrouted signal
+# nets, one count a line in the summary. The ASAP7 LEFs state no antenna rules and the kit has no
+# diode cell, so an antenna violation could not be repaired.
+proc report_route_result {drc_report summary} {
+  set antenna_violations [check_antennas -report_file $::report_dir/antenna.rpt]
+
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  set out [open $::report_dir/unrouted_nets.txt w]
+  puts $out "unrouted nets: [llength $unrouted]"
+  foreach name $unrouted {
+    puts $out $name
+  }
+  close $out
+
+  set drc_violations 0
+  if {[file exists $drc_report]} {
+    set in [open $drc_report]
+    set drc_violations [regexp -all -line {^violation type:} [read $in]]
+    close $in
+  }
+
+  set out [open $summary w]
+  puts $out "violations $drc_violations"
+  puts $out "antenna $antenna_violations"
+  puts $out "unrouted [llength $unrouted]"
+  close $out
+  puts "router: $drc_violations violations, $antenna_violations antenna violations,\
+    [llength $unrouted] unrouted nets"
+}

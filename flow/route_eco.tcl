@@ -1,0 +1,29 @@
+# Repair of the routed database: the last routing violations, then timing on extracted parasitics
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/reports.tcl
+
+read_stage route_detail
+set ::clock_tree_built 1
+read_scenes
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# routing violations
+# The router goes on from its own wires, which it moves only round the violations.
+detailed_route -output_drc $report_dir/route_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -verbose 1 {*}[hook route_repair_options]
+
+# timing
+# Each round sizes and buffers on extracted parasitics, routes the changed nets and extracts
+# again, and a round that adds violations or loses a met check is taken back.
+hook routed_timing_repair
+
+# The last count of routing violations comes from a check of the final wires.
+set drc_report $report_dir/route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+  {*}[hook route_check_options]
+report_route_result $drc_report $report_dir/route_summary.txt
+report_stage route_eco
+write_stage route_eco
