@@ -102,7 +102,7 @@ set first_stages 0
 foreach flop $flops {
   incr first_stages [is_first_stage [lindex $flop 0] [lindex $flop 1]]
 }
-puts "scan chains: $first_stages first synchronizer stages, kept off the chain ends"
+puts "scan chains: $first_stages first synchronizer stages, kept off the ends of the clock blocks"
 set chain_flops {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $total / $scan_chains}]
@@ -197,10 +197,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend order [serpentine [dict get $blocks $key] $x_middle]
   }
 
-  # The last flop must not be a first synchronizer stage, so the last block that holds another
-  # flop goes to the end, and that flop to the end of its block.
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    set block_members [lindex $order $index]
+  # A block ends where a lockup latch or the scan output follows, and a first synchronizer stage
+  # there would feed more than its second stage. So each block's last flop that is not a first
+  # stage goes to the end of its block.
+  set order [lmap block_members $order {
     set safe -1
     for {set position [expr {[llength $block_members] - 1}]} {$position >= 0} {incr position -1} {
       lassign [lindex $block_members $position] inst clock
@@ -209,16 +209,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         break
       }
     }
-    if {$safe >= 0} {
-      set tail [lindex $block_members $safe]
-      set block_members [concat [lreplace $block_members $safe $safe] [list $tail]]
-      set order [concat [lreplace $order $index $index] [list $block_members]]
-      break
+    if {$safe < 0} {
+      error "chain $chain has a block of [llength $block_members] first synchronizer stages alone"
     }
-  }
-  if {$safe < 0} {
-    error "chain $chain holds only first synchronizer stages"
-  }
+    concat [lreplace $block_members $safe $safe] [list [lindex $block_members $safe]]
+  }]
   set ordered [concat {*}$order]
 
   # stitch
