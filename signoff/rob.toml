@@ -74,6 +74,14 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# structure
+# Where a scan chain passes from one clock tree to another the stitching puts a lockup latch, which
+# holds the last bit for half a cycle so that the next flop's earlier clock cannot take it early.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between clock trees on the chains, by the scan stitching"
+
 # crossings
 [[crossing]]
 scheme = "reset"
