@@ -87,15 +87,11 @@ set_max_delay -ignore_clock_latency -from [get_ports rrst_n] 5000
 set_false_path -hold -from [get_ports rrst_n]
 
 # scan ports
-# In functional mode scan_in reaches only scan inputs that scan_en holds off, and scan_out follows the last
-# flop of a chain, so both are bounded by one tclk period with no hold check. Until the chains are
-# stitched scan_in drives nothing and scan_out is tied low, and there is no path to bound.
+# In functional mode scan_in reaches only scan inputs that scan_en holds off, so it is bounded by one
+# tclk period with no hold check. Until the chains are stitched scan_in drives nothing and there is
+# no path to bound. scan_out needs no exception, since its gate holds it low while scan_mode is 0.
 set stitched [llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[0]}]]]
 if {$stitched} {
-    # scan_in bounded by one tclk period
     set_max_delay -ignore_clock_latency -from [get_ports scan_in[*]] 10000
     set_false_path -hold -from [get_ports scan_in[*]]
-    # scan_out bounded by one tclk period
-    set_max_delay -ignore_clock_latency -to [get_ports scan_out[*]] 10000
-    set_false_path -hold -to [get_ports scan_out[*]]
 }

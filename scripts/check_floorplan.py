@@ -385,7 +385,8 @@ def check_chains(report, design):
         length = 0
         ended = False
         while net is not None and not ended:
-            # the next scan input on this net, through buffers and inverters put in by repair
+            # the next scan input on this net, through buffers and inverters put in by repair or on the
+            # ports, and through the scan output's gate
             frontier = [net]
             visited = set()
             step = None
@@ -405,6 +406,8 @@ def check_chains(report, design):
                     if step:
                         break
                     if pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                        frontier.append(by_pin.get((component, "Y")))
+                    elif pin == "A" and master.startswith("AND2") and component.startswith("scan_out_gate"):
                         frontier.append(by_pin.get((component, "Y")))
             if step is None:
                 faults.append(f"chain {chain} stops after {length} flops")
