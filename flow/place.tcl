@@ -10,9 +10,6 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Every port gets a buffer of its own, so that no port meets logic directly.
-buffer_ports -inputs -outputs
-
 # scan_en and the other case-analysis ports need their buffer trees too
 estimate_parasitics -placement
 repair_design -case_ports
