@@ -7,7 +7,8 @@ among its checks. We cover those with short scripts of our own in
 ``scripts/``. ``make checks`` runs them all on the newest layout database
 under ``build/rob/layout/`` (final, detailed route, global route, clock tree,
 else placement), writes their logs to ``build/rob/checks/`` and fails if any
-of them fails. Each check can also be run alone by its make target.
+of them fails. Each check can also be run alone by its make target. Flat
+timing across a hierarchy is not among them, since rob is built as one level.
 
 Checks
 ------
@@ -105,7 +106,10 @@ sign-off holds it.
 
 Parasitics come from SPEF when ``CHECK_SPEF`` names one file for every
 corner or ``TAG=FILE`` pairs (``SS``, ``TT``, ``FF``); the final stage's
-``final.spef`` is taken with the final database. Without a SPEF the routes
+``final.spef`` is taken with the final database. While the route has
+violations that SPEF is extracted past the shorts and opens they make, and
+the final stage notes it in ``reports/final_extraction.txt``, so the timing
+figures are estimates. Without a SPEF the routes
 are extracted, or the wires are estimated from the global routes or else from
 the placement. Only the figure with extracted parasitics counts for the
 targets.

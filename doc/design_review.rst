@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through it. A second review of the plan worked six more
-cases. Each finding below has the case that fails, its severity, the fix taken
-and the test or run that would fail if the fix were undone. Bench runs are
-named by their ``+test`` plusarg (see the testbench's test plan).
+The design review of the plan worked concrete cases through it, in two
+rounds, the second with six more cases. Each finding below has the case that
+fails, its severity, the fix taken and the test or run that would fail if
+the fix were undone. Bench runs are named by their ``+test`` plusarg (see the
+testbench's test plan).
 
 First review
 ------------
@@ -63,7 +63,8 @@ First review
      - The buffer macros stay unturned, each bank pair mirrored around one
        shared pin channel.
      - Floorplan check in CI (orientation, pin channels); global route of the
-       placed design without overflow at the channels.
+       placed design without overflow at the channels (Routing run 4: no
+       overflowed edge at any of the four channels).
    * - S6
      - 510 ps of logic per stage left no room for the clock, and the release
        decision fails first.
@@ -71,7 +72,8 @@ First review
      - A budget of about 450 ps per stage with the clock counted, and the
        release decision's registers in one cluster.
      - Placed timing at the slow corner within 5% of the period, with the
-       release decision's worst path in the run record.
+       release decision's worst path in the run record (Routing run 4 names
+       it at every stage).
    * - M1
      - Unordered descriptors waited on a full tracker.
      - minor
@@ -111,7 +113,8 @@ First review
      - A clock gate on each buffer bank, each FIFO port and the link memory,
        open only on access.
      - Sign-off power and IR reports with the power charged to each macro
-       (not run yet).
+       (Sign-off run 1 states the power of each macro; its IR check was not
+       reached).
 
 Second review
 -------------

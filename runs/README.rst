@@ -7,7 +7,14 @@ mode, over lclk and nclk, with ideal clocks up to placement and the built
 tree after it. Hold is
 the worst hold slack over the corners and modes, overflow the overflowed
 gcell edges after global routing, and DRC the router's violations; they are
-blank where the stage does not reach them. Placement run 1 used the RTL of the working tree just before commit 910d346, with the same
+blank where the stage does not reach them. Slack and hold are taken after
+repair on the global routes where the detailed route has no repair stage
+(Routing runs 1 to 3), and after fill on extracted parasitics in Routing
+run 4, where the route's violations make them estimates. Routing run 3 C is
+the variant that Routing run 4 adopted, with the flow of 61519fb and the
+release cluster changed as its record says. Routing run 5 gives the repair
+stage's last kept round and the detailed route's count, since it was stopped
+there. The sign-off runs have records of their own (Sign-off runs 1 and 2). Placement run 1 used the RTL of the working tree just before commit 910d346, with the same
 clock gate wrapper.
 
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
@@ -22,4 +29,8 @@ Clock tree run 1 b1203b1 188        clock tree              -8.9     -9.5     +3
 Routing run 1    b1203b1 188        detailed route, stopped -491.4   -98,300  -21.4     520      88,067 14,573
 Routing run 2    b1203b1 188        global route, variant B -69.5    -1,789   +5.7      15              4.45% hold cells
 Placement run 4  1b1131f 188        placement               -5.4     -10.1                              11,314 synthesized
+Routing run 3    61519fb 188        detailed route, stopped -22.9    -232     +8.3      0        9,113  15,199
+Routing run 3 C  61519fb 188        detailed route          -33.3    -1,784   +7.8      0        846    15,308
+Routing run 4    0e75e23 188        GDS                     +0.5     0        +3.7      0        347    15,161
+Routing run 5    73dd421 188        repair stage, stopped   -40.5    -931     +9.6      0        1,023  15,105
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
