@@ -14,7 +14,11 @@ run 4, where the route's violations make them estimates. Routing run 3 C is
 the variant that Routing run 4 adopted, with the flow of 61519fb and the
 release cluster changed as its record says. Routing run 5 gives the repair
 stage's last kept round and the detailed route's count, since it was stopped
-there. The sign-off runs have records of their own (Sign-off runs 1 and 2). Placement run 1 used the RTL of the working tree just before commit 910d346, with the same
+there. The sign-off runs have records of their own (Sign-off runs 1 and 2), and
+their rows give sign-off's own slack and the router's count of the layout
+they judged. ``signoff.csv`` holds the main figures of Sign-off run 2, as
+the sign-off command writes them with ``--record``; it is not edited by
+hand. Placement run 1 used the RTL of the working tree just before commit 910d346, with the same
 clock gate wrapper.
 
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
@@ -33,4 +37,6 @@ Routing run 3    61519fb 188        detailed route, stopped -22.9    -232     +8
 Routing run 3 C  61519fb 188        detailed route          -33.3    -1,784   +7.8      0        846    15,308
 Routing run 4    0e75e23 188        GDS                     +0.5     0        +3.7      0        347    15,161
 Routing run 5    73dd421 188        repair stage, stopped   -40.5    -931     +9.6      0        1,023  15,105
+Sign-off run 1   0e75e23 188        sign-off, stopped                                                   
+Sign-off run 2   6dc9238 188        sign-off, FAIL          +1.5     0        +3.4               347    15,161
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
