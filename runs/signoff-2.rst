@@ -96,8 +96,8 @@ same layout::
             noc_rsp_ready, ring_in_addr[0], ring_in_addr[1], ring_in_addr[2] and 54 more
 
 The routing check reads the router's violations from the layout and counts
-them by rule. All of them fall under the pending row, so the check is open,
-not failed. Most are on M4 at the link memory's west edge (x = 302.94 um):
+them by rule, 325 in 12 rules (the router's own count is 347). All of them
+fall under the pending row, so the check is open, not failed. Most are on M4 at the link memory's west edge (x = 302.94 um):
 175 of metal spacing, 75 shorts and 48 end-of-line keep-outs between the
 link memory's supply and the nets of its pins. The rest are single
 violations near FIFO macro 0 and the strip above it.
