@@ -36,7 +36,7 @@ Placement run 4  1b1131f 188        placement               -5.4     -10.1      
 Routing run 3    61519fb 188        detailed route, stopped -22.9    -232     +8.3      0        9,113  15,199
 Routing run 3 C  61519fb 188        detailed route          -33.3    -1,784   +7.8      0        846    15,308
 Routing run 4    0e75e23 188        GDS                     +0.5     0        +3.7      0        347    15,161
-Routing run 5    73dd421 188        repair stage, stopped   -40.5    -931     +9.6      0        1,023  15,105
+Routing run 5    73dd421 188        repair stage, stopped   -40.6    -931     +9.6      0        1,023  15,105
 Sign-off run 1   0e75e23 188        sign-off, stopped                                                   
 Sign-off run 2   6dc9238 188        sign-off, FAIL          +1.5     0        +3.4               347    15,161
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================

@@ -14,12 +14,9 @@ Base
 ----
 
 After repair on the global routes the base had no overflowed gcell edge and
-setup at -22.9 ps, but the router warned that detailed routing could not fill
-the north-east corner::
-
-    [WARNING GRT-9012] 28% of the die asks for more than detailed routing can fill,
-    up to 156% near (286.1, 118.6) um. With 43578 tracks over 115% and 0 gcell edges
-    short of free tracks (1.1 tracks a crowded gcell), ...
+setup at -22.9 ps, but the router warned that 28% of the die asked for
+more than detailed routing could fill, with 43,578 tracks over 115% and the
+densest spot at 156% near (286.1, 118.6) um, in the north-east corner.
 
 The detailed route (1,173 s) stopped after seven rounds with 9,113
 violations, the count falling from 9,195 to 8,612 in its last 16 passes.
@@ -82,11 +79,8 @@ Detailed routes
 ---------------
 
 C closed to 846 violations in 187 s, where the base had stopped at 9,113.
-The router judged the rest fixed in place::
-
-    [WARNING DRT-9910] 846 violations are left after 4 rounds; this call does not close the route.
-    [INFO DRT-9984] Why: violations at obstructions, pins or supply wires do not move. Cure: fewer
-    wires over blocks (most over u_core.u_link_mem.u_ram): ...
+The router judged the rest fixed in place, at obstructions, pins or supply
+wires, most of them over the link memory.
 
 294 of the 846 lie on the link memory's west edge (x = 302.93 to 302.99 um),
 on M4 between the wires into its pins and its own supply stripes. 462 lie

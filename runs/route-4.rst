@@ -46,11 +46,9 @@ The stage reads the detailed route and first lets the router go on round
 its violations with a time limit of 900 s. The router gave up after a minute
 with the link memory's violations left (Routing run 3 gives their cause).
 Timing repair on extracted parasitics then ran in rounds, each routed and
-extracted again, and kept the first three::
-
-    [INFO RCX-0911] Round 1 kept: setup slack -38.343, total -282.566, hold slack 3.759, pins at or over limits 0.
-    [INFO RCX-0911] Round 2 kept: setup slack -14.604, total -52.617, hold slack 3.783, pins at or over limits 0.
-    [INFO RCX-0911] Round 3 kept: setup slack 0.499, total 0.000, hold slack 3.658, pins at or over limits 0.
+extracted again, and kept all three that it made. Setup went from -38.3 ps
+after the first round to -14.6 ps after the second and +0.5 ps after the
+third, with hold at +3.8 to +3.7 ps throughout.
 
 Hold at FF stays at +3.7 ps, short of the flow's 10 ps margin, which the
 repair did not reach. The final check of the wires counts 347 violations,

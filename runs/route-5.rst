@@ -20,14 +20,12 @@ tracks over 115%           11,199                   36,088
 densest spot               143% (103.7, 47.9) um    150% (103.7, 46.7) um
 global route, nclk spread  11.8 ps                  36.8 ps
 detailed route             916 violations           1,023 violations
-repair stage               347, setup +0.5 ps       538 to 836, setup -40.5 ps
+repair stage               347, setup +0.5 ps       538 to 836, setup -40.6 ps
 ========================== ======================== ========================
 
-The repair stage's rounds show it stalling::
-
-    Round 1 undone: it brought violations, or lost a check that was met: setup slack -40.495, total -903.374, ...
-    Round 2 kept: setup slack -40.553, total -930.956, hold slack 9.638, pins at or over limits 4.
-    Round 3 undone: it brought violations, or lost a check that was met: setup slack -40.490, total -874.628, ...
+The repair stage stalled. Its first and third rounds were taken back for
+adding violations, and the second, which it kept, left setup at -40.6 ps
+(total -931 ps) with four pins over their limits.
 
 The port buffers stand in the densest strip of the die, the FIFO row's
 channel and the strip above it, where the NoC and link pins are, and they
