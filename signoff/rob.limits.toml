@@ -73,3 +73,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_rsp_per_cycle"
 min = 0.95
+
+# outline at RTL freeze: the die that a starting utilization of 62% gives the frozen netlist
+# (44,680.6 um2 with a 2.2:1 outline), rounded up to the next 100 um2
+[[goal]]
+figure = "die_area_um2"
+max = 44700
