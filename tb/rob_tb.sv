@@ -129,6 +129,11 @@ module rob_tb;
     return rng_state[63:32];
   endfunction
 
+  function automatic void seed_random(int s);
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(s) * 64'h0000_0100_0000_01B3);
+    void'(rand32());
+  endfunction
+
   function automatic int urange(int n);
     return int'(rand32() % n);
   endfunction
@@ -875,7 +880,7 @@ module rob_tb;
     int unsigned slots_in_use;
   } counters_t;
 
-  task automatic read_counters(output counters_t c, input bit wait_snapshot = 1);
+  task automatic read_counters(output counters_t c, input bit wait_snapshot = 1, input bit show = 1);
     bit [31:0] v;
     if (wait_snapshot)
       #2100.0;
@@ -897,9 +902,23 @@ module rob_tb;
     c.credit_error = v;
     reg_read(8'h18, v);
     c.slots_in_use = v;
-    $display("counters: ordered %0d unordered %0d dup %0d bypassed %0d buffered %0d released %0d bank_stall %0d credit_error %0d slots %0d",
-             c.desc_ordered, c.desc_unordered, c.dup_tag, c.bypassed, c.buffered, c.released,
-             c.bank_stall, c.credit_error, c.slots_in_use);
+    if (show)
+      $display("counters: ordered %0d unordered %0d dup %0d bypassed %0d buffered %0d released %0d bank_stall %0d credit_error %0d slots %0d",
+               c.desc_ordered, c.desc_unordered, c.dup_tag, c.bypassed, c.buffered, c.released,
+               c.bank_stall, c.credit_error, c.slots_in_use);
+  endtask
+
+  // Counters from a snapshot taken after RSP_RELEASED reached the given
+  // count. The snapshot repeats every few rclk cycles, so this waits far
+  // less than the 2 us bound when the count is known.
+  task automatic read_counters_released(int unsigned released, output counters_t c, input bit show = 1);
+    bit [31:0] v;
+    realtime deadline = $realtime + 2100.0;
+    reg_read(8'h15, v);
+    while (v != released && $realtime < deadline)
+      reg_read(8'h15, v);
+    check(v == released, $sformatf("RSP_RELEASED %0d, expected %0d", v, released));
+    read_counters(c, 0, show);
   endtask
 
   // counters against the model, with the block idle and drained
@@ -1180,6 +1199,48 @@ module rob_tb;
                what, released, released / spent);
   endtask
 
+  // Two lines whose records are all written before the first release, and
+  // whose heads bypass. The engine follows one line for 16 releases while the
+  // other waits, so the releases leave in turns of 16, or of what is left.
+  task automatic check_chain_turns(int a[$], int b[$], string what);
+    realtime when[$];
+    bit      on_b[$];
+    int      left[2];
+    int      run;
+
+    for (int k = 1; k < a.size(); k++) begin
+      when.push_back(model.reads[a[k]].delivered_at);
+      on_b.push_back(0);
+    end
+    for (int k = 1; k < b.size(); k++) begin
+      when.push_back(model.reads[b[k]].delivered_at);
+      on_b.push_back(1);
+    end
+    for (int i = 1; i < when.size(); i++)
+      for (int j = i; j > 0 && when[j] < when[j-1]; j--) begin
+        realtime t = when[j];
+        bit l = on_b[j];
+        when[j] = when[j-1];
+        when[j-1] = t;
+        on_b[j] = on_b[j-1];
+        on_b[j-1] = l;
+      end
+
+    left[0] = a.size() - 1;
+    left[1] = b.size() - 1;
+    run = 1;
+    for (int i = 1; i <= when.size(); i++)
+      if (i == when.size() || on_b[i] != on_b[i-1]) begin
+        int line = on_b[i-1];
+        int expected = (left[line] < 16) ? left[line] : 16;
+        check(run == expected,
+              $sformatf("%s: a turn of %0d releases on one line, expected %0d", what, run, expected));
+        left[line] -= run;
+        run = 1;
+      end else
+        run++;
+  endtask
+
   task automatic chain_offer(bit [23:0] hash, int n, ref int ids[$]);
     for (int k = 0; k < n; k++)
       offer(new_tag(), ordered_class(), hash);
@@ -1241,6 +1302,7 @@ module rob_tb;
       link_send(ids2[k]);
     end
     wait_drained();
+    check_chain_turns(ids, ids2, "two reversed chains");
     foreach (ids2[k])
       ids.push_back(ids2[k]);
     check_chain_rate(ids, "two reversed chains");
@@ -1372,8 +1434,11 @@ module rob_tb;
   // ---------------------------------------------------------------------------
   // exhaust
 
+  localparam int DUP_RUN = 131072 + 40;
+
   task automatic run_exhaust();
     counters_t c;
+    int fillers[$];
     int held_ids[$];
     int order[$];
     int base;
@@ -1394,8 +1459,38 @@ module rob_tb;
       offer(new_tag(), unordered_class(), urange(4));
     wait_drained();
 
-    // every slot taken, chains of four on 16 lines and single lines for the rest
+    // Back-to-back reads on one line, the older one answered while no
+    // descriptor follows, then the younger one, which must not wait. A filler
+    // stays in each round, so that from reset the younger reads take every
+    // slot but three (0, 3 and 185).
     link_mode = LINK_SCRIPT;
+    for (int k = 0; k < SLOTS - 2; k++) begin
+      bit [23:0] line = new_hash();
+      int older;
+      int younger;
+      realtime presented;
+      offer(new_tag(), ordered_class(), new_hash(), 0, 1);
+      offer(new_tag(), ordered_class(), line, 0, 1);
+      offer(new_tag(), ordered_class(), line, 0, 1);
+      wait_accepted();
+      older = last_read_id - 1;
+      younger = last_read_id;
+      fillers.push_back(last_read_id - 2);
+      wait_eligible();
+      link_send(older);
+      wait_drained();
+      link_send(younger);
+      wait_drained(2000.0);
+      presented = model.rsps[model.reads[younger].rsp].presented;
+      check(model.reads[younger].delivered && model.reads[younger].delivered_at - presented <= 16.0 * lclk_ns,
+            $sformatf("round %0d: younger read delivered %0.1f lclk cycles after it was presented, its older one long gone",
+                      k, lclk_cycles(model.reads[younger].delivered_at - presented)));
+    end
+    foreach (fillers[k])
+      link_send(fillers[k]);
+    wait_drained();
+
+    // every slot taken, chains of four on 16 lines and single lines for the rest
     for (int k = 0; k < SLOTS; k++)
       offer(new_tag(), ordered_class(), (k < 64) ? 24'hA00 + (k % 16) : new_hash(), 0, 1);
     wait_accepted();
@@ -1481,6 +1576,28 @@ module rob_tb;
       link_script.push_back(s);
     end
     wait_drained();
+
+    // DUP_TAG counted past bit 17: duplicates of one pending read back to
+    // back. The link never answers them.
+    begin
+      bit [15:0] tag = new_tag();
+      int held;
+      int kept[$];
+      offer(tag, ordered_class(), new_hash(), 0, 1);
+      wait_accepted();
+      held = last_read_id;
+      for (int k = 0; k < DUP_RUN; k++)
+        offer(tag, ordered_class(), new_hash(), 0, 1);
+      wait_accepted(DUP_RUN * lclk_ns + 5000.0);
+      foreach (link_pool[i])
+        if (link_pool[i] <= held)
+          kept.push_back(link_pool[i]);
+      link_pool = kept;
+      open_reads -= DUP_RUN;
+      wait_eligible();
+      link_send(held);
+      wait_drained();
+    end
 
     check_counters_idle(c);
   endtask
@@ -2069,24 +2186,84 @@ module rob_tb;
       end
   endfunction
 
-  // 64 lines with two reads each, the younger answered first
-  task automatic batch(bit interleave, string what);
+  // Span of a batch's FIFO writes when every write cycle that a bypass leaves
+  // free carries a release that is ready. An older read bypasses and is
+  // written 5 cycles after it was presented. Its younger read can be written
+  // from 4 cycles after that: the retired slot reaches the head of the walk
+  // queue two cycles after its decision, its record returns in the next
+  // cycle and makes the younger the candidate, which goes in the cycle after.
+  function automatic int presented_cycle(int id, realtime t0);
+    return int'((model.rsps[model.reads[id].rsp].presented - t0) / lclk_ns);
+  endfunction
+
+  function automatic int batch_span(const ref int older[64], const ref int younger[64]);
+    realtime t0 = 1.0e12;
+    int bypass[$];
+    int ready[$];
+    int next;
+    int released;
+    int first;
+    int last;
+
+    foreach (older[k]) begin
+      realtime to = model.rsps[model.reads[older[k]].rsp].presented;
+      realtime ty = model.rsps[model.reads[younger[k]].rsp].presented;
+      if (to < t0)
+        t0 = to;
+      if (ty < t0)
+        t0 = ty;
+    end
+    foreach (older[k]) begin
+      int po = presented_cycle(older[k], t0);
+      int py = presented_cycle(younger[k], t0);
+      bypass.push_back(po + 5);
+      ready.push_back((po + 9 > py + 6) ? po + 9 : py + 6);
+    end
+    bypass.sort();
+    ready.sort();
+
+    first = bypass[0];
+    last = first;
+    next = 0;
+    released = 0;
+    for (int c = first; next < 64 || released < 64; c++) begin
+      if (next < 64 && bypass[next] == c) begin
+        next++;
+        last = c;
+      end else if (released < 64 && ready[released] <= c) begin
+        released++;
+        last = c;
+      end
+    end
+    return last - first;
+  endfunction
+
+  // 64 lines with two reads each, the younger answered first. The counters
+  // come in from before the batch and go out from after it.
+  task automatic batch(bit interleave, string what, inout counters_t c, output real margin,
+                       input bit show = 1);
     counters_t c0;
-    counters_t c1;
+    bit line_used[bit [23:0]];
     int older[64];
     int younger[64];
     int seq[$];
     realtime first_t;
     realtime last_t;
     int n;
-    real rate;
+    int span;
+    real took;
     real allowed;
 
-    read_counters(c0);
-    for (int k = 0; k < 64; k++) begin
+    c0 = c;
+
+    // 64 different lines, so that every younger read waits on its own older one
+    while (line_used.num() < 64) begin
       bit [23:0] line = new_hash();
-      offer(new_tag(), ordered_class(), line);
-      offer(new_tag(), ordered_class(), line);
+      if (!line_used.exists(line)) begin
+        line_used[line] = 1;
+        offer(new_tag(), ordered_class(), line);
+        offer(new_tag(), ordered_class(), line);
+      end
     end
     wait_accepted();
     for (int k = 0; k < 64; k++) begin
@@ -2137,18 +2314,25 @@ module rob_tb;
       if (t > last_t)
         last_t = t;
     end
-    read_counters(c1);
-    n = c1.bank_stall - c0.bank_stall;
-    rate = 127.0 / lclk_cycles(last_t - first_t);
-    allowed = 127 + n + 10;
-    $display("%s: 128 responses delivered at %0.3f per lclk cycle, %0d bank stalls",
-             what, rate, n);
-    check(lclk_cycles(last_t - first_t) <= allowed,
-          $sformatf("%s: 128 responses took %0.1f lclk cycles, allowed %0.1f with %0d bank stalls",
-                    what, lclk_cycles(last_t - first_t), allowed, n));
+    read_counters_released(c0.released + 64, c, show);
+    n = c.bank_stall - c0.bank_stall;
+    span = batch_span(older, younger);
+    took = lclk_cycles(last_t - first_t);
+    allowed = span + n + 2;
+    margin = allowed - took;
+    if (show)
+      $display("%s: 128 responses in %0.1f lclk cycles, %0d with every free write used, %0d bank stalls",
+               what, took, span, n);
+    check(took <= allowed,
+          $sformatf("%s: 128 responses took %0.1f lclk cycles, allowed %0.1f (%0d with every free write used, %0d bank stalls)",
+                    what, took, allowed, span, n));
   endtask
 
+  localparam int BATCH_ORDERS = 300;
+
   task automatic run_starvation();
+    counters_t c;
+    real margin;
     int x;
     int y;
     int got;
@@ -2183,8 +2367,25 @@ module rob_tb;
 
     // batches of short chains
     link_mode = LINK_SCRIPT;
-    batch(0, "batch, younger reads all first");
-    batch(1, "batch, younger reads interleaved");
+    read_counters(c);
+    batch(0, "batch, younger reads all first", c, margin);
+    batch(1, "batch, younger reads interleaved", c, margin);
+
+    // The same in a fixed set of orders, order k drawn from seed k, so that a
+    // rate that holds for a lucky order alone shows here. The run's own
+    // numbers go on afterwards.
+    begin
+      longint unsigned kept = rng_state;
+      real least = 1.0e9;
+      for (int k = 1; k <= BATCH_ORDERS; k++) begin
+        seed_random(k);
+        batch(1, $sformatf("batch in order %0d", k), c, margin, 0);
+        if (margin < least)
+          least = margin;
+      end
+      rng_state = kept;
+      $display("batches in %0d fixed orders: least margin %0.1f lclk cycles", BATCH_ORDERS, least);
+    end
 
     // limit 63 and a waiting release that needs the last FIFO entry
     reg_write(8'h01, 63);
@@ -2234,8 +2435,7 @@ module rob_tb;
     tclk_ns = 10.0;
     lclk_hi_ps = int'(lclk_ns * 500.0);
     nclk_hi_ps = int'(nclk_ns * 500.0);
-    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
-    void'(rand32());
+    seed_random(seed);
 
     lrst_n = 1;
     nrst_n = 1;
@@ -2325,12 +2525,12 @@ module rob_tb;
       "workload":     watchdog_ns = 30000.0;
       "chains":       watchdog_ns = 30000.0;
       "collide":      watchdog_ns = 40000.0;
-      "exhaust":      watchdog_ns = 40000.0;
+      "exhaust":      watchdog_ns = 160000.0;
       "backpressure": watchdog_ns = 40000.0;
       "resets_noc":   watchdog_ns = 40000.0;
       "resets_link":  watchdog_ns = 40000.0;
       "ring":         watchdog_ns = 40000.0;
-      "starvation":   watchdog_ns = 40000.0;
+      "starvation":   watchdog_ns = 160000.0;
       "mixed":        watchdog_ns = 60000.0;
       default:        watchdog_ns = 1000.0;
     endcase
