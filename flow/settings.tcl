@@ -54,17 +54,25 @@ proc set_wire_values {} {
 
 # floorplan
 set site_name asap7sc7p5t
-set core_utilization 0.62
-set outline_ratio 2.2
+# The die is that of a 62% starting utilization of the netlist at the RTL freeze, with a 2.2:1
+# outline: 44,680.6 um2, within the specification's 44,700 um2.
+set die_width 313.416
+set die_height 142.560
 set core_margin 2.16
 set south_band_height 48.0
 set fifo_south_channel 5.4
 set fifo_channel 10.0
+set fifo_joint_offset 2.5
 set pin_channel_min 10.0
 set link_pin_channel 3.0
 set macro_halo 1.0
+# The macros' obstructions cover M1 to M4 over their whole bodies, so two macros back to back
+# either abut or keep the M4 spacing to wide metal between them.
+set macro_spacing 0.072
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set track_pitch 0.048
+set track_offset 0.012
 set tap_cell TAPCELL_ASAP7_75t_R
 
 # fences

@@ -14,6 +14,7 @@ START_TOLERANCE = 0.005
 # Scan flops, taps and repair buffers come on top of the start, by up to 10 points.
 PLACED_UTILIZATION = (0.62, 0.72)
 OUTLINE_RATIO = 2.2
+DIE_AREA_MAX = 44700.0
 OUTLINE_TOLERANCE = 0.01
 TOP_SIGNAL_LAYER = 7
 SCAN_CHAINS = 16
@@ -196,15 +197,18 @@ def layer_number(name):
 
 
 def check_settings(report, settings):
-    required = ("core_utilization", "outline_ratio", "core_margin", "signal_layers", "clock_layers",
+    required = ("die_width", "die_height", "core_margin", "signal_layers", "clock_layers",
                 "pin_layer_horizontal", "pin_layer_vertical", "macro_halo", "pin_channel_min", "scan_chains")
     missing = [name for name in required if name not in settings]
     if missing:
         raise CheckError(f"settings lack {', '.join(missing)}")
-    report.result("settings_utilization", abs(float(settings["core_utilization"]) - START_UTILIZATION) < 1e-9,
-                  f"core_utilization {settings['core_utilization']}, target {START_UTILIZATION}")
-    report.result("settings_outline", abs(float(settings["outline_ratio"]) - OUTLINE_RATIO) < 1e-9,
-                  f"outline_ratio {settings['outline_ratio']}, target {OUTLINE_RATIO}")
+    die_width = float(settings["die_width"])
+    die_height = float(settings["die_height"])
+    ratio = die_width / die_height
+    report.result("settings_die", die_width * die_height <= DIE_AREA_MAX
+                  and abs(ratio - OUTLINE_RATIO) <= OUTLINE_RATIO * OUTLINE_TOLERANCE,
+                  f"die {die_width} x {die_height} um, {die_width * die_height:.1f} um2 (at most {DIE_AREA_MAX:.0f}), "
+                  f"ratio {ratio:.4f} (target {OUTLINE_RATIO} within {OUTLINE_TOLERANCE:.0%})")
     tops = {name: layer_number(settings[name].split("-")[-1]) for name in ("signal_layers", "clock_layers")}
     tops.update({name: layer_number(settings[name]) for name in ("pin_layer_horizontal", "pin_layer_vertical")})
     report.result("routing_layers", max(tops.values()) <= TOP_SIGNAL_LAYER,
