@@ -29,6 +29,41 @@ report_clock_trees $report_dir/cts_built_clocks.txt {func_slow}
 # repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Ports that still reach anything but a buffer or inverter once setup and hold are repaired get a
+# buffer at the pin: the ring inputs, which meet their registers directly, a few single inputs and
+# the gated scan outputs (59 ports in Sign-off run 2). Buffering every port at placement took 1,226
+# buffers and crowded the FIFO strip (Routing run 5).
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set port_buffers 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach port [get_ports *] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set direction [get_property $port direction]
+  set logic 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq ($direction eq "input" ? "output" : "input")} {
+      continue
+    }
+    set cell [lindex [get_lib_cells -of_objects [get_cells -of_objects $pin]] 0]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [[[ord::get_db_block] findBTerm [get_name $port]] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
+  insert_buffer -buffer_cell $port_buffer_cell -net $net -location $location \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
 detailed_placement
 check_placement
 
