@@ -110,6 +110,68 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chain_flops [lrange $flops $first $last]
 }
 
+# A chain may hold its only flop of one clock tree and edge, which then is a block of its own. If
+# that flop is a first synchronizer stage, a lockup latch or the scan output would follow it, so it
+# trades places with the nearest flop of the same tree and edge from a chain that keeps another.
+proc safe_members {members key} {
+  set safe {}
+  foreach member $members {
+    if {[list [lindex $member 1] [lindex $member 2]] eq $key && ![is_first_stage [lindex $member 0] [lindex $member 1]]} {
+      lappend safe $member
+    }
+  }
+  return $safe
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set members [lindex $chain_flops $chain]
+  set keys [lsort -unique [lmap member $members {list [lindex $member 1] [lindex $member 2]}]]
+  foreach key $keys {
+    if {[llength [safe_members $members $key]] > 0} {
+      continue
+    }
+    foreach lone $members {
+      if {[list [lindex $lone 1] [lindex $lone 2]] ne $key} {
+        continue
+      }
+      set partner {}
+      for {set step 1} {$step < $scan_chains && $partner eq {}} {incr step} {
+        foreach other [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+          if {$other < 0 || $other >= $scan_chains} {
+            continue
+          }
+          set candidates [safe_members [lindex $chain_flops $other] $key]
+          if {[llength $candidates] < 2} {
+            continue
+          }
+          set best {}
+          foreach candidate $candidates {
+            set distance [expr {abs([lindex $candidate 3] - [lindex $lone 3]) + abs([lindex $candidate 4] - [lindex $lone 4])}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+              set best [list $distance $candidate]
+            }
+          }
+          set partner [list $other [lindex $best 1]]
+          break
+        }
+      }
+      if {$partner eq {}} {
+        error "no chain can take [[lindex $lone 0] getName], a first synchronizer stage alone on its tree in chain $chain"
+      }
+      lassign $partner other candidate
+      set here [lindex $chain_flops $chain]
+      set there [lindex $chain_flops $other]
+      lset here [lsearch -exact $here $lone] $candidate
+      lset there [lsearch -exact $there $candidate] $lone
+      lset chain_flops $chain $here
+      lset chain_flops $other $there
+      puts "scan chains: [[lindex $lone 0] getName] moves from chain $chain to chain $other"
+      set members $here
+      break
+    }
+  }
+}
+
 set band_height [expr {round(2.0 * $dbu)}]
 
 proc serpentine {members x_middle} {
