@@ -150,11 +150,24 @@ proc report_release_decision {file} {
     -fields {slew cap fanout} -digits 1 > $file
 }
 
+# link memory read, which the release engine takes without a register
+proc report_link_read {file} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      lappend pins {*}[get_pins -quiet "[$inst getName]/rdata_out*"]
+    }
+  }
+  report_checks -scenes func_slow -path_delay max -through $pins -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $file
+}
+
 proc report_stage {stage} {
   report_slack_table $::report_dir/${stage}_slack.txt
   report_clock_trees $::report_dir/${stage}_clocks.txt {func_slow func_typical func_fast}
   report_cell_shares $::report_dir/${stage}_cells.txt
   report_release_decision $::report_dir/${stage}_release.rpt
+  report_link_read $::report_dir/${stage}_link_read.rpt
   report_clock_skew -scenes func_slow > $::report_dir/${stage}_skew.rpt
   report_checks -scenes func_slow -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $::report_dir/${stage}_setup.rpt
