@@ -89,6 +89,12 @@ early: place
 early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(SYNTH_NETLIST) --out build/signoff-early-synth
 
+# Sign-off of the routed layout in both modes, which writes its figures to runs/signoff.csv. It
+# takes about 40 GB and an hour at 4 jobs, so nothing else may run beside it.
+.PHONY: signoff
+signoff: $(FINAL_GDS) $(FINAL_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff
+
 # The check itself belongs to the layout flow, which names it in FLOORPLAN_CHECK.
 floorplan-check: place
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "flow/layout.mk defines no FLOORPLAN_CHECK"; exit 1; }
