@@ -178,3 +178,69 @@ Second review
      - Bench run ``ring`` (writes of 0, 64 and 100 read back as the
        interface description says) and ``starvation`` (limit 63 with a
        release that needs the last entry must not hang).
+
+Findings from layout and sign-off
+---------------------------------
+
+These came from the routing and sign-off runs rather than from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Macro pins off the M5 tracks by 2 to 18 nm: the router jogged into
+       them and broke M4 rules at the macro's edge. At the link memory, whose
+       supply stripes start 48 nm inside the pin edge, the M4 patch under a
+       via onto a pin reached a stripe (303 of 347 router violations, the LVS
+       shorts and the DRC markers of Sign-off run 2).
+     - serious
+     - Every macro is placed with its pins on the M4 and M5 tracks, and an M5
+       obstruction over the link memory's pin column keeps vias off its
+       pins, so each is reached along its own M4 track.
+     - The floorplan stage stops on any pin off a track; the router result in
+       CI (Routing runs 6 to 8 B: no violation at the link memory).
+   * - L2
+     - Macros back to back 8 to 16 nm apart: their M1 to M4 obstructions
+       broke the spacing rules (24 router violations, Routing run 8 B).
+     - minor
+     - Macros keep 72 nm, the M4 spacing to wide metal, unless they abut.
+     - Router result in CI.
+   * - L3
+     - The pin channels of the FIFO pairs opened under those of the buffer
+       row at the west end of the FIFO row and under the second buffer
+       channel, and detailed routing failed there in four of five runs.
+     - serious
+     - The FIFO row is placed so that the buffer row's second and third
+       channels open over FIFO macros.
+     - Routing runs 9 and 10 (record Routing runs 9 and 10); router result in CI.
+   * - L4
+     - The FIFO macros draw 13.5 mA each on the power workload, and the grid
+       shared with the other macros dropped 9.7% at them (Sign-off run 2).
+     - serious
+     - A grid of their own: M6 and M7 straps every 4.32 um over each FIFO
+       macro, joined to M8, and the M8/M9 mesh at 10.8 um.
+     - Sign-off ir check.
+   * - L5
+     - 59 ports met logic with no buffer (Sign-off run 1); a buffer on every
+       port at placement took 1,226 buffers and crowded the FIFO strip
+       (Routing run 5).
+     - minor
+     - After the repairs behind the clock trees, a buffer goes on each port
+       that still reaches anything but a buffer or inverter (58 to 68 ports
+       in Routing runs 6 to 10).
+     - Sign-off electrical check (port buffers).
+   * - L6
+     - The starvation run's batch bound assumed that the FIFO idles only on
+       a bank stall, and failed on 28 of 300 seeds where the link held
+       credits throughout.
+     - minor
+     - The bound is worked out from the cycles in which the responses were
+       presented (test plan, Batch rate), and the batch runs in 300 fixed
+       orders.
+     - Bench run ``starvation``.

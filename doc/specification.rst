@@ -351,10 +351,12 @@ Floorplan
 
 All wide traffic leaves and returns through the south edge, where both
 neighbors abut, so the floorplan is built in bands from south to north. The
-outline is 2.2:1 with the south edge long, and the core is sized from the
-synthesized netlist at 62% utilization counting cells and macros. At 188
-slots that is about 11,300 um2 of cells and 14,836 um2 of macros, so the core
-is about 307 x 137 um (Placement run 4 gives the exact figures).
+outline is 2.2:1 with the south edge long. The die was sized at the RTL
+freeze so that cells and macros fill 62% of the core, 2.16 um inside the die:
+11,634.5 um2 of cells and 14,836.4 um2 of macros give a die of 313.416 x
+142.560 um (44,680.6 um2, within the limit of 44,700 um2) and a core of
+309.096 x 138.240 um. These are now fixed figures of the flow, so a later
+netlist change moves neither the outline nor the pins.
 
 ============== ===================================================================
 Band           Contents
@@ -402,6 +404,66 @@ floorplan places from and the floorplan check compares against.
 Signals route on M1 to M7. The power grid has M1 and M2 rails, straps on M5
 to M7, an M8/M9 mesh fed as from the die's bumps, and straps over every macro
 that join its M4 power pins from above.
+
+Every macro's pins sit on the routing tracks: the M4 track grid (first track
+at 12 nm, pitch 48 nm) through each pin's centre in y and the M5 grid in x.
+Off the M5 grid the router jogs into a pin and breaks the M4 rules at the
+macro's edge (Routing runs 4 and 6). Sites and M5 tracks coincide every
+0.432 um, so the macros drawn as they are stand on both. A mirrored macro
+whose width is not a whole number of those steps (the FIFO macros, 8.36 um)
+keeps the tracks and stands a few nm off the site grid, inside its halo. In y
+the rows and M4 tracks coincide only every 2.16 um; the bands keep their
+sizes and the macros stand up to 24 nm above a row edge. Macros back to back
+keep 72 nm between them, the M4 spacing to wide metal, since their
+obstructions cover M1 to M4.
+
+The link memory's abstract starts its M4 supply stripes 48 nm inside the pin
+edge, 24 nm past the pins' ends. A via from M5 onto a pin needs an M4 patch
+for the layer's least area (0.002 um2), which the router lays toward the
+stripes. An M5 obstruction 0.1 um wide over the pin column keeps the vias off
+the pins, so every pin is reached along its own M4 track from the west
+(Routing run 8 B).
+
+Power grid
+~~~~~~~~~~
+
+The static drop may be 3% of 0.7 V, 21 mV, from the M9 straps, which take
+the die's bumps, to any cell or macro pin. The block draws about 310 mA on
+the workload of the power check (216.6 mW, Sign-off run 2). The FIFO macros
+take the largest share for their area: the check charges each its Liberty
+internal power, 1.345 pJ on every edge of each of its two clock pins, which
+is 8.5 to 8.8 mW at full rate, and adds the specification's 1.0 mW. That is
+about 13.5 mA for each macro and 120 mA for the row of nine, in 2% of the
+die. Each macro takes its current through 18 pairs of M4 supply stripes,
+1.536 um apart.
+
+=========== ========================= ========================================
+Layer       Core                      Over each FIFO macro
+=========== ========================= ========================================
+M1, M2      rails on every row        (none, the macro blocks them)
+M5          0.12 um every 5.4 um      0.12 um every 2.7 um, joined to the
+                                      stripes at every crossing
+M6          0.288 um every 10.8 um    0.288 um every 4.32 um
+M7          0.544 um every 21.6 um    0.544 um every 4.32 um, joined to M8
+M8, M9      1.6 um every 10.8 um      as the core
+=========== ========================= ========================================
+
+With the core grid alone, a FIFO macro's current reached M7 only every
+21.6 um and M8 every 21.6 um, through three M5 straps and the core's M6
+straps, and the drop at the macros was 68 mV (9.7%, Sign-off run 2). In the
+grid above, the M7 straps over each macro carry about 3.4 mA each from the
+M6 straps straight up to M8. For a strap loaded evenly along its length and
+fed at both ends every 10.8 um, the drop is the current per length times the
+square of the span over eight, times the resistance per length: about
+0.12 mA/um, 14.6 um2 / 8 and 0.74 ohm/um give 0.2 mV on M7. The M6 straps
+(1.32 ohm/um) span 4.32 um between M7 straps and add about 0.2 mV, and the M8
+straps, each carrying some 45 mA of the row to M9 straps every 10.8 um, add
+about 1.4 mV. The vias and the macro's own M5 straps take most of the rest,
+which leaves the macros well under the cells near the clock roots, whose
+drop is set by the M1 and M2 rails. M8 and M9 carry no signals, so their
+pitch costs no routing. Denser M5 straps over the FIFO macros (0.216 um every
+2.16 um) lowered no drop and took the tracks that routing needed at the west
+end of the FIFO row (Routing run 8).
 
 Clock trees and scan
 --------------------
