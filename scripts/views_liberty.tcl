@@ -1,0 +1,35 @@
+# Liberty timing model of rob_top at one corner (VIEWS_CORNER: SS, TT or FF)
+
+source [file dirname [info script]]/timing_setup.tcl
+
+# One corner a session. With several corners loaded, the fast model can take the slow corner's
+# clock-to-output, which would hide hold misses at the top.
+set corner $::env(VIEWS_CORNER)
+set views_dir $::env(VIEWS_DIR)
+set model_sdc $::env(VIEWS_WORK)/rob_top_func_model.sdc
+set lib_file $views_dir/rob_top_$corner.lib
+
+read_design $design_path
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
+}
+read_spef $spef_files
+read_sdc $model_sdc
+write_timing_model -library_name rob_top_$corner -cell_name rob_top $lib_file
+
+# caveat
+# The memory macros have a typical view only, which every corner uses under a derate.
+set caveat "rob_top in functional mode at $corner, from the routed database and its extracted parasitics.\
+  The 18 memory macros have a typical view only, used at every corner with a 10% derate,\
+  so every arc through a macro is an estimate."
+set in [open $lib_file]
+set text [read $in]
+close $in
+if {[string first {comment : "";} $text] < 0} {
+  fail views "no comment attribute to hold the caveat in $lib_file"
+}
+regsub {comment : "";} $text "comment : \"$caveat\";" text
+set out [open $lib_file w]
+puts -nonewline $out $text
+close $out
+puts "views: [file tail $lib_file] written"
