@@ -162,3 +162,24 @@ with constraints of its own.
 
 Results that miss a target, or checks that cannot yet run on the database
 they are meant for, are listed in ``signoff/pending`` with their figures.
+
+Hold report and hand-off views
+------------------------------
+
+``make hold-report`` gives the table that the specification asks for: the
+worst hold slack with its endpoint at SS, TT and FF in both modes, each
+corner timed in a session of its own on the final database with its
+extracted parasitics, and the hold-fixing area. Hold cells are the buffers
+that the hold repair inserts and names; the other buffers are counted on a
+line of their own. It fails without parasitics, with a corner missing, with
+parasitics of another design or with a row missing, and
+``make hold-report-bad`` shows the first two on ``skewed_block``.
+
+``make views`` writes the hand-off views into ``build/rob/views/`` and reads
+them back in new sessions, as the port integration owner would: the LEF
+abstract with the technology LEF in the layout tool, and the Liberty models,
+SPEF and standalone SDC in the timer. The readback holds the ports, their
+directions, their pins' layers, edges and order to agree across the LEF,
+netlist, Liberty and pin-order file, and the LEF's size to be the die's.
+``make views-readback-bad`` fails it on a LEF 8 um short, an output turned
+into an input and two pins swapped in the pin order.

@@ -346,6 +346,28 @@ keep about 250 and 255 ps. Every port is therefore registered within a few
 tens of microns of its pin. At the fast corner the same short paths need hold buffers, which
 count against the 7% budget for hold-fixing area.
 
+Hold
+~~~~
+
+Hold is closed at every corner in both modes on the extracted parasitics of
+the final layout, with hold-fixing cells, which the hold repair names, under
+7% of the standard-cell area. On Routing run 10 they take 6,143 cells and
+508.4 um2, 3.34% (``make hold-report``):
+
+============ ========= ===================== =================================================
+Mode         Corner    Worst hold slack      Endpoint
+============ ========= ===================== =================================================
+func         SS        +23.3 ps              ``u_core.u_slot_table.hash_q[1][1]`` scan input
+shift        SS        +23.3 ps              the same, on tclk
+func         TT        +15.7 ps              ``u_core.u_depcheck.retire_slot_q[7]`` scan input
+shift        TT        +15.7 ps              the same, on tclk
+func         FF        +9.4 ps               ``u_core.u_depcheck.retire_slot_q[7]`` scan input
+shift        FF        +9.4 ps               the same, on tclk
+============ ========= ===================== =================================================
+
+The flow repairs hold with a 10 ps margin over its own extraction, which the
+repair stage on the routed database reaches at SS and TT but not quite at FF.
+
 Floorplan
 ---------
 

@@ -19,7 +19,11 @@ their rows give sign-off's own slack and the router's count of the layout
 they judged. ``signoff.csv`` holds the main figures of Sign-off run 2, as
 the sign-off command writes them with ``--record``; it is not edited by
 hand. Placement run 1 used the RTL of the working tree just before commit 910d346, with the same
-clock gate wrapper.
+clock gate wrapper. Routing runs 6 to 11 ran flows of working trees on top of commit
+5400b0f, which commits 8a7e6af to 952ae89 then took up; ``working`` marks them, and their
+records give each flow. Where a run stopped before or in a repair stage that could not
+close the route, its slack and hold are those of global route; ``broken`` means that
+extraction went on past so many faults that the slack says nothing.
 
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
 Run              Commit  SLOTS      Stage reached           WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Cell area (um2)
@@ -39,4 +43,13 @@ Routing run 4    0e75e23 188        GDS                     +0.5     0        +3
 Routing run 5    73dd421 188        repair stage, stopped   -40.6    -931     +9.6      0        1,023  15,105
 Sign-off run 1   0e75e23 188        sign-off, stopped                                                   
 Sign-off run 2   6dc9238 188        sign-off, FAIL          +1.5     0        +3.4               347    15,161
+Routing run 6    working 188        repair stage, stopped   -25.5    -1,461   +9.6      0        3,096
+Routing run 7    working 188        global route            -91.7    -3,744   +2.6      0
+Routing run 8    working 188        detailed route, stopped -17.9    -241     +10.8     0        1,850
+Routing run 8 B  working 188        repair stage            +4.1     0        +7.0      0        24     15,206
+Routing run 9    working 188        repair stage            broken            broken    0        6,633
+Routing run 9 B  working 188        repair stage            broken            broken    0        5,314
+Routing run 10   952ae89 188        GDS                     -49.0    -489     +9.4      0        23     15,222
+Routing run 10 B working 188        GDS                     -130.0   -12,299  +10.4     0        0      14,987
+Routing run 11   working 188        detailed route, stopped -82.0    -1,056   +10.1     0        1,225
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================

@@ -1,0 +1,533 @@
+Tongatapu-ROB integration notes
+===============================
+
+rob is a hard block of one level, and the die places sixteen of them, one
+for each scale-up port. The link layer and the NoC both abut its south edge,
+and every wide interface meets them there in their own pin order. The
+register ring passes from slice to slice, entering rob on its west edge and
+leaving on its east edge, and the test pins are on the north edge. We hand
+over the GDS, the abstract, Liberty, the netlist, SPEF, the constraints of the
+``func`` and ``shift`` modes and the pin-order file.
+
+The block is not signed off. The figures below describe the layout of
+Routing run 10, built by the flow of commit 7a8e9f8, and Sign-off run 3
+judges that flow. Until its results are in, the timing and clock figures are
+the flow's own, on the flow's extracted parasitics, and the power and static
+IR drop are those that Sign-off run 2 measured on the layout of Routing run 4,
+which had a coarser power grid. Each figure names the run that it comes from.
+
+Outline
+-------
+
+The die is a fixed figure of the flow's settings, so a later change of the
+netlist moves neither the outline nor the pins. It was sized at the RTL
+freeze, from the frozen netlist at a starting utilization of 62% with a 2.2:1
+outline, and the specification's limits hold its area to 44,700 um2. The
+origin is the south-west corner of the die.
+
+======================== ================================== =====================
+Figure                   Value                              Source
+======================== ================================== =====================
+die                      313.416 x 142.560 um, 44,680.6 um2 flow settings
+outline                  2.1985:1, south edge long          flow settings
+core                     309.096 x 138.240 um, 2.16 um      flow settings
+                         inside every edge of the die
+starting utilization     61.95%                             Routing run 10
+placed utilization       70.5% of the core                  Routing run 10
+standard cells           106,023 cells, 15,221.8 um2        Routing run 10
+memory macros            18, 14,836.4 um2                   netlist
+======================== ================================== =====================
+
+The placed utilization is taken from the final DEF of Routing run 10 in the
+same way as the floorplan check takes it. The standard cells, the 2,703 taps
+and the macros cover 15,221.8, 78.8 and 14,836.4 um2, which is 30,137.0 um2
+of the core's 42,729.4 um2, and the fillers are left out.
+
+The floorplan is built in three bands from south to north, because all wide
+traffic leaves and returns through the south edge. The specification, section
+Floorplan, gives the reasons. Positions are in die coordinates from Routing
+run 10.
+
+====== ================= ===================================================
+Band   y (um)            Contents
+====== ================= ===================================================
+south  2.160 to 50.256   a 5.4 um channel along the edge, the FIFO row of
+                         nine 64x64 macros (x 88.288 to 205.176, y 7.584
+                         to 35.584) between the NoC pins to the west and
+                         the link pins to the east, and above it a strip
+                         with the port registers, the arrival stages and
+                         the FIFO read side
+middle 50.256 to 97.056  the buffer row, eight 64x256 macros in four
+                         mirrored bank pairs across the whole core (x 2.204
+                         to 309.676)
+north  97.056 to 140.400 tracker and slot table, the ring node at the west
+                         edge, and the link memory at the east end
+                         (x 302.832 to 311.192, y 97.200 to 130.800) with
+                         the release cluster and release engine fenced
+                         west of it
+====== ================= ===================================================
+
+The FIFO row stands west of the middle of the south edge, so that the pin
+channels of the buffer row open over FIFO macros and not over the FIFO row's
+own pin channels. Where the two kinds of channel met, detailed routing failed
+in the strip between the rows (record of Routing runs 9 to 11).
+
+No macro is turned. Each is placed as drawn or mirrored about its vertical
+axis, since the fins of a FinFET process run one way over the whole die.
+
+Pins
+----
+
+Every signal pin is 24 nm wide and 84 nm deep, touches the die edge and is
+centred on a routing track (48 nm pitch, the first track at 12 nm). Pins on
+the south and north edges are on M5, and pins on the west and east edges on
+M4. The pins of a group are spread evenly over the group's stretch of its
+edge and then moved to the nearest track, so two neighbouring NoC pins, at a
+mean pitch of 0.148 um, are 0.144 or 0.192 um apart.
+
+========= ====== ===== ===== ====================== ==========
+Group     Edge   Layer Pins  First to last pin (um) Mean pitch
+                                                    (um)
+========= ====== ===== ===== ====================== ==========
+NoC       south  M5    582   x 2.22 to 88.19        0.148
+link      south  M5    536   x 210.25 to 311.15     0.189
+ring in   west   M4    49    y 97.50 to 139.98      0.885
+ring out  east   M4    47    y 131.87 to 140.32     0.183
+test      north  M5    35    x 6.59 to 306.83       8.831
+========= ====== ===== ===== ====================== ==========
+
+These are the pins of Routing run 10, as its floorplan placed them and as
+they stand in its final DEF. The NoC pins take the south edge from x 2.16 um
+to the FIFO row's west end at 88.27 um, and the link pins take it from 5 um
+east of the row's east end, at 210.18 um, to 311.26 um. Between Routing runs
+4 and 10 the FIFO row moved west, by 12.2 um at its west end and 10.6 um at
+its east end, and the ends of both groups moved with it. The NoC pitch went
+from 0.169 to 0.148 um and the link pitch from 0.169 to 0.189 um. The ring
+and test pins did not move.
+
+The order comes from the pin-order file, which a script of the flow writes.
+The floorplan places the pins from it, and the floorplan check in CI compares
+the placed pins with it. South and north groups run from west to east, west
+and east groups from south to north.
+
+========= =================================================================
+Group     Order
+========= =================================================================
+NoC       ``noc_desc_valid``, ``noc_desc_tag[0]`` to ``[15]``,
+          ``noc_desc_class[0]`` to ``[3]``, ``noc_desc_hash[0]`` to
+          ``[23]``, ``noc_desc_ready``, ``noc_rsp_valid``,
+          ``noc_rsp_tag[0]`` to ``[15]``, ``noc_rsp_status[0]`` to ``[3]``,
+          ``noc_rsp_data[0]`` to ``[511]``, ``noc_rsp_ready``, ``nrst_n``,
+          ``nclk``
+link      ``lclk``, ``lrst_n``, ``lnk_rsp_credit``, ``lnk_rsp_valid``,
+          ``lnk_rsp_tag[0]`` to ``[15]``, ``lnk_rsp_status[0]`` to ``[3]``,
+          then the 512 data bits byte-interleaved by lane
+ring in   ``ring_in_valid``, ``ring_in_write``, ``ring_in_done``,
+          ``ring_in_hop[0]`` to ``[3]``, ``ring_in_addr[0]`` to ``[7]``,
+          ``ring_in_data[0]`` to ``[31]``, ``rrst_n``, ``rclk``
+ring out  the same fields with ``ring_out_``, without reset and clock
+test      ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_out[7]``, then
+          ``scan_mode``, ``scan_en``, ``tclk``, then ``scan_in[8]``,
+          ``scan_out[8]`` and so on to ``scan_out[15]``
+========= =================================================================
+
+The link's data come as eight lanes of 64 bits, lane ``l`` holding bits
+``64l`` to ``64l+63``, and its pins take byte 0 of lanes 0 to 7 first, then
+byte 1, and so on. The data pins therefore start with ``lnk_rsp_data[0]`` to
+``[7]`` (byte 0 of lane 0), go on with ``[64]`` to ``[71]`` (byte 0 of lane
+1) up to ``[448]`` to ``[455]``, continue with ``[8]`` to ``[15]``, and end
+with ``lnk_rsp_data[511]``.
+
+The clock pins sit with their groups. ``nclk`` is the easternmost NoC pin at
+x = 88.19 um, ``lclk`` the westernmost link pin at x = 210.25 um, ``rclk`` the
+northernmost west pin at y = 139.98 um and ``tclk`` is on the north edge at
+x = 165.52 um (Routing run 10).
+
+Note that the two ring groups differ in length. The west group takes 42.5 um
+of its edge, while the east group has only the 8.4 um of its edge above the
+link memory. Two slices placed side by side therefore do not meet pin to
+pin, and the ring between them needs a short route at the top level. Its
+budget of 2.0 ns at 200 MHz leaves ample room for one.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the M9 straps of the block's grid. Routing
+run 10 has 29 straps of each net, 1.6 um wide and 10.8 um apart, running
+north to south over the core (y 2.15 to 140.41 um). The ``VDD`` straps are
+centred at x 6.76, 17.56 and so on to 309.16 um, and each ``VSS`` strap lies
+2.6 um west of its ``VDD`` strap, centre to centre (x 4.16 to 306.56 um). The
+die feeds them from its bumps above M9. Sign-off holds every strap at the
+supply over its whole length when it computes the drop, so the die's grid
+should reach every one of them.
+
+The grid of Routing run 10, in um:
+
+========= ====================== ====================== ====================
+Layer     Core                   Over each FIFO macro   Over the buffer and
+                                                        link memories
+========= ====================== ====================== ====================
+M1, M2    0.018 rails on every   none                   none
+          row
+M5        0.12 every 5.4         0.12 every 2.7         0.12 every 2.7
+M6        0.288 every 10.8       0.288 every 4.32       as the core
+M7        0.544 every 21.6       0.544 every 4.32,      as the core
+                                 joined to M8
+M8        1.6 every 10.8         as the core            as the core
+M9        1.6 every 10.8, the    as the core            as the core
+          supply pins
+========= ====================== ====================== ====================
+
+The M5 straps over a macro land on its M4 supply pins. Over each FIFO macro
+the grid's own M6 and M7 straps carry the macro's current straight up to the
+M8 mesh, while the buffer and link memories hand theirs to the core's M6
+straps. M8 and M9 carry no signals, and signals route on M1 to M7. The block
+thus uses every layer up to M9, and no top-level wire can pass over it.
+
+Routing run 4, on which Sign-off run 2 measured the drop, had the mesh at
+21.6 um on M8 and M9 (15 straps of each net on M9), and its FIFO macros
+shared the grid of the other memories. The grid of Routing run 10 halves the
+mesh pitch and gives the FIFO macros straps of their own, to bring down the
+drop at the FIFO row. The router's own grid analysis, on the placement of
+Routing run 4 with the power of Sign-off run 2, estimated this grid at 2.9%
+on ``VDD`` and 2.6% on ``VSS`` (record of Routing runs 6 to 8). That analysis
+read 10.3% and 9.2% on the old grid where sign-off measured 9.73% and 7.93%,
+so it is a guide only. The static drop of the grid of Routing run 10 is
+measured by Sign-off run 3, and its figures will be added here.
+
+Sign-off computes the power at TT over the steady window of the sustained
+workload, with lclk at 640 ps and 0.9878 responses delivered per lclk cycle.
+The figures below come from Sign-off runs 1 and 2, both on the layout of
+Routing run 4. The power of Routing run 10 comes with Sign-off run 3.
+
+============================================== ========== ==================
+Part                                           Power (mW) Run
+============================================== ========== ==================
+cells and macros, by their Liberty             186.8      Sign-off runs 1, 2
+of that, the 18 memory macros                  87.3       Sign-off runs 1, 2
+of that, each FIFO macro (budget 1.0 mW)       8.5 to 8.8 Sign-off runs 1, 2
+of that, leakage                               2.6        Sign-off run 2
+the specification's macro power, which         29.8       Sign-off run 2
+sign-off adds to each macro on top
+total                                          216.6      Sign-off run 2
+============================================== ========== ==================
+
+At 0.7 V the 216.6 mW come to about 310 mA on each rail. The FIFO macros
+take eight times their budget because their clock gates open on every access,
+and the workload writes and reads the FIFO in most cycles, so the Liberty's
+energy per clock edge is paid on both clocks nearly every cycle.
+
+The specification gives rob 3% of the supply on each rail for its own static
+drop, counted from its M9 pins down to the cells at this power. That is
+21 mV at 0.7 V. Drops add across a hierarchy, so the die's bumps and its grid
+down to rob's M9 pins must fit in whatever the die's budget leaves beyond
+those 3%. Sign-off run 2 measured 9.73% (68.1 mV) on ``VDD`` at FIFO macro 1
+and 7.93% (55.5 mV) on ``VSS`` at FIFO macro 8, on the grid of Routing run 4.
+That grid took three times rob's share. The die should not count on the 3%
+until Sign-off run 3 shows it for the grid of Routing run 10.
+
+Clocks
+------
+
+Each functional clock passes a root mux, which selects ``tclk`` in shift
+mode, and then gets its own tree of SLVT buffers. Every macro clock pin is
+behind a clock gate that the tree builder balances with the registers
+around it. The FIFO macros' write pins hang on the lclk tree and their read
+pins on the nclk tree. The specification allows 60 ps of skew in each domain,
+and at most 380 ps of insertion delay on lclk and nclk at SS.
+
+Arrival at SS in Routing run 10, on the flow's extracted parasitics, taken as
+the midpoint of the early and late arrivals. The mean is over the register
+clock pins, and the range and skew are over the register and macro clock
+pins:
+
+======= =========== ========== ============ =========== =========
+Clock   Frequency   Mean (ps)  Range (ps)   Skew (ps)   Limit
+======= =========== ========== ============ =========== =========
+lclk    1.5625 GHz  310.5      300.4 to     37.4        380 / 60
+                               337.8
+nclk    1.6 GHz     217.8      215.1 to     16.7        380 / 60
+                               231.8
+rclk    200 MHz     218.9      217.5 to     3.7         60 (skew)
+                               221.2
+tclk    100 MHz     not yet    not yet      not yet     none
+                    measured   measured     measured    stated
+======= =========== ========== ============ =========== =========
+
+On lclk the clock pins of buffer bank 3, at the east end of the buffer row,
+arrive 25.8 and 27.2 ps after the register mean, at the top of the range. On
+nclk the read clock of FIFO macro 8 arrives last, 14.0 ps after the mean.
+
+Mean arrival at the registers at each corner, on the flow's extracted
+parasitics (Routing run 10):
+
+======= ========= ========= =========
+Clock   SS (ps)   TT (ps)   FF (ps)
+======= ========= ========= =========
+lclk    310.5     240.1     203.5
+nclk    217.8     167.6     141.1
+rclk    218.9     172.7     148.2
+tclk    not yet   not yet   not yet
+        measured  measured  measured
+======= ========= ========= =========
+
+The tclk rows are the shift mode, where ``tclk`` reaches every root through
+the root muxes. The flow reports only the functional clocks, so tclk on
+Routing run 10 waits for Sign-off run 3. On the layout of Routing run 4,
+Sign-off run 2 measured a mean tclk arrival of 333.8 ps at SS, 262.5 ps at TT
+and 225.3 ps at FF.
+
+Every port budget counts from the mean clock arrival at rob's own registers.
+In the constraints each budget is set against the register clock pin nearest
+that mean. The neighbour's share of a budget (256 ps for the link's response,
+for example) thus assumes that its launching and capturing registers see the
+edge when rob's registers see it on average. The specification caps the
+insertion delay of lclk and nclk at 380 ps so that rob and its neighbours,
+built to the same cap, can be balanced at the top level. The top-level tree
+must deliver each clock to rob's pin so that the two mean arrivals match.
+Any offset that remains adds to one side of a budget and takes from the
+other.
+
+For example, suppose the link neighbour's port registers see lclk 340 ps
+after its clock pin, and the top level drives both clock pins at the same
+time. At SS rob's registers then see the edge 29.5 ps before the
+neighbour's. The response input loses 29.5 ps of setup inside rob, out of
+the roughly 310 ps that the specification leaves it, and gains 29.5 ps of
+hold. The credit output gains 29.5 ps of setup at the neighbour and loses
+29.5 ps of hold there, against a hold budget of only 15 ps. The means also
+fall from SS to FF (lclk from 310.5 to 203.5 ps), so a balance struck at SS
+holds at FF only if the neighbour's tree scales in the same way.
+
+Port budgets
+------------
+
+The budgets of the functional mode, in ps. An input delay is the time that
+the neighbour uses after its clock edge, an output delay the time that it
+needs before its next edge, and the minimum values are the hold budgets. The
+last column is what the specification, section Timing budget, leaves for
+logic and wire inside rob after the clock's uncertainty and derate and the
+register's setup.
+
+======================================= ===== ========== =========== ===========
+Ports                                   Clock Input (ps) Output (ps) Left in rob
+                                              max / min  max / min   (ps)
+======================================= ===== ========== =========== ===========
+``lnk_rsp_valid``, ``_tag``,            lclk  256 / 20               about 310
+``_status``, ``_data``
+``lnk_rsp_credit``                      lclk             280 / -15
+``noc_desc_valid``, ``_tag``,           nclk  310 / 20               about 250
+``_class``, ``_hash``
+``noc_desc_ready``                      nclk             280 / -15
+``noc_rsp_valid``, ``_tag``,            nclk             280 / -15   about 255
+``_status``, ``_data``
+``noc_rsp_ready``                       nclk  310 / 20
+``ring_in_*``                           rclk  2000 / 0
+``ring_out_*``                          rclk             2000 / 0
+======================================= ===== ========== =========== ===========
+
+The reverse signals (``lnk_rsp_credit``, ``noc_desc_ready`` and
+``noc_rsp_ready``) take the budget of the forward group that they pace,
+since they meet the same neighbour register at the same edge. In the shift
+mode every port, the test ports included, has 2000 ps as its maximum and 0 as
+its minimum, against tclk, because the neighbours shift on the same tclk.
+
+The constraints drive every input, the clocks included, with a
+``BUFx4_ASAP7_75t_R`` and load every output with 4 fF, which is one ASAP7
+input pin and a short abutment wire. A neighbour that drives more weakly or
+loads more heavily is outside what was timed. The clocks carry 20 ps of setup
+uncertainty on lclk and nclk, 150 ps on rclk and 300 ps on tclk, and 8 ps of
+hold uncertainty on every clock. Cells and wires take a 5% derate either way,
+and the memory macros 10%.
+
+On the flow's extracted parasitics, Routing run 10 misses setup on lclk at SS
+by up to 49.0 ps (-489.1 ps in all), and the worst paths run inside the block
+from buffer bank 3 to the output stage (see Open misses). Every other clock
+and corner meets setup, and every hold check is met in both modes, with the
+worst hold slack +9.4 ps at FF. The worst nclk setup path starts at a port.
+``noc_desc_valid`` reaches the intake registers of the descriptor crossing
+with +8.3 ps at SS, so that port has almost nothing to spare beyond its
+310 ps. The flow's reports list only the five worst paths of each clock, so
+the slack of the other port paths is not known. Sign-off's own figures, on
+its own extraction with 5% OCV, come with Sign-off run 3.
+
+After timing repair the flow puts a ``BUFx4_ASAP7_75t_R`` at every port that
+still meets anything other than a buffer or an inverter. Routing run 10 has
+61 of these port buffers, on 39 ring inputs, the 16 gated ``scan_out`` pins
+and six single inputs (``rrst_n``, ``scan_mode``, ``lnk_rsp_valid``,
+``noc_desc_valid`` and two bits of ``noc_desc_class``). In its final DEF every
+input pin meets only buffers or inverters, and every output pin is driven by
+one. Most bits of ``noc_rsp_data``, ``_tag`` and ``_status``, and
+``noc_desc_ready``, are also read inside rob from the net of their pin, so a
+heavier load at the top level slows those internal paths too.
+
+The resets are asynchronous inputs without a budget. Inside rob each is
+bounded by one period of its own clock from the pin, and in shift mode by
+one tclk period. ``lrst_n`` also pulls ``lnk_rsp_credit`` low at once, and
+``nrst_n`` pulls ``noc_desc_ready`` and ``noc_rsp_valid`` low at once, so
+each of those three outputs has a path from a reset pin that passes no
+register.
+
+Resets
+------
+
+Each reset is active low and may be asserted at any time without regard to
+any clock. It must stay asserted for at least four cycles of its own clock.
+The logic behind each synchronizer is reset synchronously, so the clocks
+must run while a reset is asserted, and the flush of ``lrst_n`` needs both
+lclk and nclk. No port accepts a transfer while the logic behind it is in
+reset. The interface description, section Resets, gives the full rules.
+
+=========== ===================================================================
+Reset       Effect when asserted alone
+=========== ===================================================================
+``lrst_n``  Shared with the link layer. ``lnk_rsp_credit`` falls at once. The
+            lclk side loses its slots, buffered responses and counters, and
+            the link's credits restart at 0. Within 4 nclk cycles
+            ``noc_desc_ready`` and ``noc_rsp_valid`` fall at an nclk edge, and
+            the descriptor crossing, output FIFO and output queue are emptied.
+            After the release the lclk side waits until the nclk side has
+            finished its flush (at most 12 cycles of the slower clock). Credits
+            return once the credit limit copy has arrived, within 40 rclk
+            cycles. Reads in flight lose their ordering and responses inside
+            the block are not delivered. The class map copy is kept.
+``nrst_n``  Shared with the NoC. ``noc_desc_ready`` and ``noc_rsp_valid`` fall
+            at once. The lclk side returns no credit from at most 4 lclk
+            cycles after the assertion until at most 4 lclk cycles after the
+            release. Nothing in flight is lost, and a response offered but not
+            taken is offered again. ``noc_desc_ready`` stays low until the
+            class map copy has been reloaded, within 40 rclk cycles. The NoC
+            must not reuse the tag of a read in flight until its response has
+            been delivered.
+``rrst_n``  The ring node returns ``CLASS_MAP`` to 0xFFFF and ``CREDIT_LIMIT``
+            to 48, and forwards nothing during the reset. A message arriving
+            in the first rclk cycle after ``rrst_n`` rises is dropped, and one
+            arriving in the second is performed, so the neighbours on the ring
+            share ``rrst_n`` and send nothing before then. The datapath keeps
+            its copies until the reset values land, within 40 rclk cycles. The
+            counters are not reset.
+=========== ===================================================================
+
+When the resets overlap, as at power-up, each has the effect it has alone.
+The register copies are sent from the ring node, which sends nothing while
+``rrst_n`` is asserted, so the block takes descriptors and returns credits
+within 40 rclk cycles (200 ns) of the last release, once the flush has
+finished. The four-state check holds all three resets low together for
+8 rclk cycles from unknown registers and finds no control output unknown in
+the 60 rclk cycles after the release, on the netlist of Routing run 4. It
+has not yet run on the netlist of Routing run 10. The testbench asserts each
+reset alone in mid-traffic, with an access in the first cycles after it.
+
+Scan
+----
+
+Every flip-flop is a scan flop except the six of the three reset
+synchronizers, which have an asynchronous reset and so no scan twin in
+ASAP7. After the first global placement the flops are stitched by location
+into 16 chains, in strips from west to east, with ``scan_in[k]`` and
+``scan_out[k]`` as the ends of chain ``k``. Routing run 10 has 18,991 scan
+flops, in chain 0 of 1186 flops and chains 1 to 15 of 1187. The chain order
+follows the placement, so it changes with every layout, and the stitching
+writes a chain report with each chain's members in order.
+
+Where a chain passes from one clock tree to another, a lockup latch follows
+the last flop of the tree being left. It is open while that tree's clock is
+low, so the next tree's flop takes the bit half a cycle later whatever the
+skew between the trees, and it adds no cycle. Routing run 10 has 10 lockup
+latches, two in each of chains 0 to 2 and one in each of chains 3 to 6, and
+chains 7 to 15 stay on the lclk tree. The first stage of a synchronizer is
+never the last flop before a lockup latch or a scan output. Each
+``scan_out`` passes an AND gate with ``scan_mode``, so it is 0 in functional
+mode.
+
+ASAP7's scan flop has only an inverted output, so every flop inverts the
+bit. A bit shifted in before rising edge ``k`` of tclk leaves before edge
+``k + n`` in a chain of ``n`` flops, and it comes out inverted when ``n`` is
+odd. In Routing run 10 that is every chain but chain 0.
+
+The rules of the shift mode:
+
+* ``scan_mode`` and ``scan_en`` are 1, and ``scan_mode`` is static.
+* ``lclk``, ``nclk`` and ``rclk`` are held low while ``scan_mode`` is 1, so
+  that the root muxes switch without a glitch. ``tclk`` is held low in
+  functional mode.
+* ``tclk`` runs at 100 MHz at most and clocks every root.
+* ``lrst_n``, ``nrst_n`` and ``rrst_n`` are held high, as in the shift
+  simulation.
+* Functional behaviour is defined only with ``scan_mode`` and ``scan_en``
+  at 0.
+
+On the flow's extracted parasitics, Routing run 10 meets setup in shift mode
+by +4,388.8 ps at SS and hold by +9.4 ps at FF. The shift simulation of the
+project's checks shifted 256 random bits through all 16 chains of the netlist
+of Routing run 4 with no bit wrong. It has not yet run on the netlist of
+Routing run 10, whose chains hold the flops in another order. Capture, with
+``scan_mode`` at 1 and ``scan_en`` at 0, is not one of the block's timed
+modes, so no capture cycle has been timed.
+
+What rests on estimates
+-----------------------
+
+* The memory macros have typical views only. Every corner takes that view
+  with the macro's delays derated by 10% either way, so every slack through a
+  macro, and the macros' share of the power and of the drop, is an estimate.
+* The macros (``fakeram7_64x256``, ``fakeregfile_64x64`` and
+  ``fakeregfile_128x64``) are abstracts. The GDS has no layout inside them,
+  so DRC and LVS do not see into them.
+* The route of Routing run 10 has 23 router violations, all at the west end
+  of the FIFO row. Extraction goes on past the shorts and opens that they
+  make, so every figure on its extracted parasitics is an estimate. This
+  covers the slacks above, among them the setup miss of 49.0 ps at SS, and
+  the clock figures.
+* The timing and clock figures of Routing run 10 are the flow's own. Sign-off
+  extracts the layout again and applies its OCV derate, and its figures for
+  this flow come with Sign-off run 3.
+* The power and the drop of Sign-off run 2 were computed on the layout of
+  Routing run 4, with its 347 router violations and its older grid.
+* The DRC deck judged 96 of the die's 480 windows (Sign-off run 2).
+
+Open misses
+-----------
+
+Each miss stands in the sign-off pending list with its figure:
+
+============== ================================================== ================
+Item           Figure                                             Run
+============== ================================================== ================
+routing        23 router violations (40 after detailed routing),  Routing run 10
+               12 shorts and 11 spacing and area faults on M2,
+               M3, M4 and M6, all within x 88.9 to 94.5 um. They
+               lie in the channel under FIFO 0 and at its
+               north-west corner, where the read data of every
+               FIFO macro pass west to the NoC pins. None is at
+               a macro's pins.
+setup          -49.0 ps at SS on lclk (total -489.1 ps), from     Routing run 10
+               buffer bank 3's read data to the output stage's
+               registers at FIFO 0, about 190 um away, after the
+               macro's 240 ps clock-to-output
+LVS            the router's shorts at the west end of the FIFO    Routing run 10,
+               row reach the GDS. Sign-off run 2 found 13 groups  Sign-off run 2
+               of shorted nets at the link memory, where Routing
+               run 10 has no router violation.
+DRC            125 markers in three rule classes that stock       Sign-off run 2
+               blocks do not break (M4.AUX.3, M4.S.2, M4.W.5),
+               all on M4 at the link memory's west edge
+               (x = 302.9 um), where Routing run 10 has no router
+               violation
+static IR drop 9.73% on ``VDD`` and 7.93% on ``VSS`` against 3%,  Sign-off run 2
+               at FIFO macros 1 and 8, on the grid of Routing
+               run 4
+============== ================================================== ================
+
+Routing run 10 put every macro pin on the M4 and M5 tracks and kept the
+router's vias off the link memory's pins with an M5 obstruction over its pin
+column, and it has no router violation at any macro's pins. Whether that
+clears the LVS shorts and the DRC markers of Sign-off run 2 is for Sign-off
+run 3 to show, as is the drop of the denser grid.
+
+The two items of Routing run 10 itself pull against each other along the
+FIFO row. With the row where Routing run 4 had it, the paths from buffer
+bank 3 met setup (Routing run 8 B), but once the macros kept their spacing,
+detailed routing failed at the west end of the row (Routing run 9 B). With
+the row moved west, the route comes close to closing and the far bank misses
+setup. Note also that hold at FF, at +9.4 ps on the flow's extraction, is
+just short of the flow's 10 ps margin.
