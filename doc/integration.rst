@@ -10,11 +10,12 @@ over the GDS, the abstract, Liberty, the netlist, SPEF, the constraints of the
 ``func`` and ``shift`` modes and the pin-order file.
 
 The block is not signed off. The figures below describe the layout of
-Routing run 10, built by the flow of commit 7a8e9f8, and Sign-off run 3
-judges that flow. Until its results are in, the timing and clock figures are
-the flow's own, on the flow's extracted parasitics, and the power and static
-IR drop are those that Sign-off run 2 measured on the layout of Routing run 4,
-which had a coarser power grid. Each figure names the run that it comes from.
+Routing run 10, built by the flow of commit 7a8e9f8, which Sign-off run 3
+judged from a clean checkout. The clock figures and most timing figures are
+the flow's own, on its extracted parasitics, and the slack, power and static
+drop of Sign-off run 3 are given where the notes name them. The parts of the
+power come from Sign-off run 2, on the layout of Routing run 4. Each figure
+names the run that it comes from.
 
 Outline
 -------
@@ -192,13 +193,15 @@ drop at the FIFO row. The router's own grid analysis, on the placement of
 Routing run 4 with the power of Sign-off run 2, estimated this grid at 2.9%
 on ``VDD`` and 2.6% on ``VSS`` (record of Routing runs 6 to 8). That analysis
 read 10.3% and 9.2% on the old grid where sign-off measured 9.73% and 7.93%,
-so it is a guide only. The static drop of the grid of Routing run 10 is
-measured by Sign-off run 3, and its figures will be added here.
+so it is a guide only. Sign-off run 3 measured the grid of Routing run 10 at
+2.76% (19.3 mV) on ``VDD`` and 2.46% (17.2 mV) on ``VSS``, both at cells just
+west of FIFO 0.
 
 Sign-off computes the power at TT over the steady window of the sustained
 workload, with lclk at 640 ps and 0.9878 responses delivered per lclk cycle.
-The figures below come from Sign-off runs 1 and 2, both on the layout of
-Routing run 4. The power of Routing run 10 comes with Sign-off run 3.
+The parts below come from Sign-off runs 1 and 2, both on the layout of
+Routing run 4. On Routing run 10 the total is 220.3 mW (Sign-off run 3),
+whose parts were not taken apart.
 
 ============================================== ========== ==================
 Part                                           Power (mW) Run
@@ -223,8 +226,8 @@ drop, counted from its M9 pins down to the cells at this power. That is
 down to rob's M9 pins must fit in whatever the die's budget leaves beyond
 those 3%. Sign-off run 2 measured 9.73% (68.1 mV) on ``VDD`` at FIFO macro 1
 and 7.93% (55.5 mV) on ``VSS`` at FIFO macro 8, on the grid of Routing run 4.
-That grid took three times rob's share. The die should not count on the 3%
-until Sign-off run 3 shows it for the grid of Routing run 10.
+That grid took three times rob's share. The grid of Routing run 10 keeps
+within it: 2.76% on ``VDD`` and 2.46% on ``VSS`` at 220.3 mW (Sign-off run 3).
 
 Clocks
 ------
@@ -273,8 +276,8 @@ tclk    not yet   not yet   not yet
 
 The tclk rows are the shift mode, where ``tclk`` reaches every root through
 the root muxes. The flow reports only the functional clocks, so tclk on
-Routing run 10 waits for Sign-off run 3. On the layout of Routing run 4,
-Sign-off run 2 measured a mean tclk arrival of 333.8 ps at SS, 262.5 ps at TT
+Routing run 10 was not read out of Sign-off run 3's reports. On the layout
+of Routing run 4, Sign-off run 2 measured a mean tclk arrival of 333.8 ps at SS, 262.5 ps at TT
 and 225.3 ps at FF.
 
 Every port budget counts from the mean clock arrival at rob's own registers.
@@ -347,8 +350,10 @@ worst hold slack +9.4 ps at FF. The worst nclk setup path starts at a port.
 ``noc_desc_valid`` reaches the intake registers of the descriptor crossing
 with +8.3 ps at SS, so that port has almost nothing to spare beyond its
 310 ps. The flow's reports list only the five worst paths of each clock, so
-the slack of the other port paths is not known. Sign-off's own figures, on
-its own extraction with 5% OCV, come with Sign-off run 3.
+the slack of the other port paths is not known. On its own extraction with
+5% OCV, Sign-off run 3 gives -34.6 ps of setup at SS on the same buffer paths
+(29 endpoints), +10.4 ps at TT and +31.0 ps at FF, hold +9.2 ps at FF, and
+port skew within its limits on every clock (lclk 9.0 ps against 32 ps).
 
 After timing repair the flow puts a ``BUFx4_ASAP7_75t_R`` at every port that
 still meets anything other than a buffer or an inverter. Routing run 10 has
@@ -478,12 +483,12 @@ What rests on estimates
   make, so every figure on its extracted parasitics is an estimate. This
   covers the slacks above, among them the setup miss of 49.0 ps at SS, and
   the clock figures.
-* The timing and clock figures of Routing run 10 are the flow's own. Sign-off
-  extracts the layout again and applies its OCV derate, and its figures for
-  this flow come with Sign-off run 3.
+* The clock figures of Routing run 10 are the flow's own. Sign-off extracts
+  the layout again and applies its OCV derate (Sign-off run 3 for the
+  slacks above).
 * The power and the drop of Sign-off run 2 were computed on the layout of
   Routing run 4, with its 347 router violations and its older grid.
-* The DRC deck judged 96 of the die's 480 windows (Sign-off run 2).
+* The DRC deck judged 96 of the die's 480 windows (Sign-off runs 2 and 3).
 
 Open misses
 -----------
@@ -493,41 +498,30 @@ Each miss stands in the sign-off pending list with its figure:
 ============== ================================================== ================
 Item           Figure                                             Run
 ============== ================================================== ================
-routing        23 router violations (40 after detailed routing),  Routing run 10
-               12 shorts and 11 spacing and area faults on M2,
-               M3, M4 and M6, all within x 88.9 to 94.5 um. They
-               lie in the channel under FIFO 0 and at its
-               north-west corner, where the read data of every
-               FIFO macro pass west to the NoC pins. None is at
-               a macro's pins.
-setup          -49.0 ps at SS on lclk (total -489.1 ps), from     Routing run 10
-               buffer bank 3's read data to the output stage's
-               registers at FIFO 0, about 190 um away, after the
-               macro's 240 ps clock-to-output
-LVS            the router's shorts at the west end of the FIFO    Routing run 10,
-               row reach the GDS. Sign-off run 2 found 13 groups  Sign-off run 2
-               of shorted nets at the link memory, where Routing
-               run 10 has no router violation.
-DRC            125 markers in three rule classes that stock       Sign-off run 2
-               blocks do not break (M4.AUX.3, M4.S.2, M4.W.5),
-               all on M4 at the link memory's west edge
-               (x = 302.9 um), where Routing run 10 has no router
-               violation
-static IR drop 9.73% on ``VDD`` and 7.93% on ``VSS`` against 3%,  Sign-off run 2
-               at FIFO macros 1 and 8, on the grid of Routing
-               run 4
+routing        23 router violations, 25 markers in 9 rules by     Routing run 10,
+               sign-off, all in the channel under FIFO 0 and at   Sign-off run 3
+               its north-west corner (x 88.9 to 94.5 um), where
+               the read data of every FIFO macro pass west to the
+               NoC pins. None is at a macro's pins, and no net is
+               open.
+LVS            12 shorts between signal nets, where the router's  Sign-off run 3
+               shorts lie
+setup          -34.6 ps at SS in ``func`` on 29 endpoints (-49.0  Sign-off run 3,
+               ps in the flow's timing), from buffer bank 3's     Routing run 10
+               read data to the output stage's registers at
+               FIFO 0, about 190 um away, after the macro's
+               240 ps clock-to-output
 ============== ================================================== ================
 
-Routing run 10 put every macro pin on the M4 and M5 tracks and kept the
-router's vias off the link memory's pins with an M5 obstruction over its pin
-column, and it has no router violation at any macro's pins. Whether that
-clears the LVS shorts and the DRC markers of Sign-off run 2 is for Sign-off
-run 3 to show, as is the drop of the denser grid.
+Putting every macro pin on the M4 and M5 tracks and keeping the router's
+vias off the link memory's pins cleared the link memory's LVS shorts and DRC
+markers of Sign-off run 2, and the grid of Routing run 10 brought the static
+drop within 3% (Sign-off run 3).
 
 The two items of Routing run 10 itself pull against each other along the
 FIFO row. With the row where Routing run 4 had it, the paths from buffer
 bank 3 met setup (Routing run 8 B), but once the macros kept their spacing,
 detailed routing failed at the west end of the row (Routing run 9 B). With
 the row moved west, the route comes close to closing and the far bank misses
-setup. Note also that hold at FF, at +9.4 ps on the flow's extraction, is
-just short of the flow's 10 ps margin.
+setup. Note also that hold at FF, at +9.2 ps in Sign-off run 3, is just
+short of the flow's 10 ps margin.

@@ -485,7 +485,9 @@ which leaves the macros well under the cells near the clock roots, whose
 drop is set by the M1 and M2 rails. M8 and M9 carry no signals, so their
 pitch costs no routing. Denser M5 straps over the FIFO macros (0.216 um every
 2.16 um) lowered no drop and took the tracks that routing needed at the west
-end of the FIFO row (Routing run 8).
+end of the FIFO row (Routing run 8). With this grid sign-off measured 2.76% on
+VDD and 2.46% on VSS at 220.3 mW, the worst at cells just west of FIFO 0
+(Sign-off run 3).
 
 Clock trees and scan
 --------------------

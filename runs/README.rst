@@ -16,7 +16,7 @@ release cluster changed as its record says. Routing run 5 gives the repair
 stage's last kept round and the detailed route's count, since it was stopped
 there. The sign-off runs have records of their own (Sign-off runs 1 and 2), and
 their rows give sign-off's own slack and the router's count of the layout
-they judged. ``signoff.csv`` holds the main figures of Sign-off run 2, as
+they judged. ``signoff.csv`` holds the main figures of Sign-off run 3, as
 the sign-off command writes them with ``--record``; it is not edited by
 hand. Placement run 1 used the RTL of the working tree just before commit 910d346, with the same
 clock gate wrapper. Routing runs 6 to 11 ran flows of working trees on top of commit
@@ -52,4 +52,5 @@ Routing run 9 B  working 188        repair stage            broken            br
 Routing run 10   952ae89 188        GDS                     -49.0    -489     +9.4      0        23     15,222
 Routing run 10 B working 188        GDS                     -130.0   -12,299  +10.4     0        0      14,987
 Routing run 11   working 188        detailed route, stopped -82.0    -1,056   +10.1     0        1,225
+Sign-off run 3   65d4a4c 188        sign-off, FAIL          -34.6    -320     +9.2               23     15,222
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================

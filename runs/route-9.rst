@@ -52,6 +52,29 @@ south edge is now 12 um shorter (pitch 0.148 um). Routing run 11 made the
 channel under the row 1.1 um taller, taking it from the strip above, and
 failed with 1,225 violations in the strip.
 
+The grid at global route
+------------------------
+
+Runs 10 and 10 B differ only in the grid, so they show what the FIFO grid
+costs the router. Both global routes had no overflowed edge, none at the
+buffer row's channels:
+
+================================ ============= =============
+Global route                     Run 10        Run 10 B
+================================ ============= =============
+grid                             FIFO grid     old
+tracks asked over 115%           16,635        7,938
+densest spot                     144% at       147% at
+                                 (122.0, 46.7) (92.3, 47.9)
+setup at SS (ps)                 -72.7         -104.0
+detailed route                   40            0
+================================ ============= =============
+
+The FIFO grid doubles the crowded tracks and leaves the router its 23
+violations at the row's west end; where the extra crowded tracks lie was not
+mapped. Setup at global route varies more between placements than between the
+grids.
+
 Setup
 -----
 
