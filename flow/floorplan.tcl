@@ -296,7 +296,14 @@ for {set pair 0} {$pair < $fifo_pairs} {incr pair} {
     [expr {[um [$west xMax]] + $fifo_channel}] $fifo_y R0]
   keep_out [um [$west xMax]] [um [$west yMin]] [um [$east xMin]] [um [$west yMax]]
   set x [um [$east xMax]]
+  if {$pair == 0} {
+    set first $west
+  }
 }
+set corner_west [expr {[um [$first xMin]] - $fifo_corner_west}]
+set corner_east [expr {[um [$first xMax]] + $fifo_corner_east}]
+keep_out $corner_west $y0 $corner_east [um [$first yMin]]
+keep_out $corner_west [um [$first yMax]] $corner_east [expr {[um [$first yMax]] + $fifo_corner_north}]
 set last [place_fixed_macro [lindex $fifo_macros end] $x $fifo_y MY]
 set fifo_bottom [um [$last yMin]]
 set fifo_x1 [expr {[um [$last xMax]] + $fifo_channel / 2}]

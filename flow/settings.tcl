@@ -63,6 +63,13 @@ set south_band_height 48.0
 set fifo_south_channel 5.4
 set fifo_channel 10.0
 set fifo_joint_offset 2.5
+# Cells are kept out of the south channel under FIFO 0 and out of the strip's first rows over it,
+# from this far west of the macro to this far east. Every FIFO macro's read data pass west under
+# FIFO 0, and its own come down from its pins into the same corner, which was the most crowded spot
+# of every placement by the router's estimate and held its last violations (Routing run 10).
+set fifo_corner_west 2.0
+set fifo_corner_east 1.0
+set fifo_corner_north 4.0
 set pin_channel_min 10.0
 set link_pin_channel 3.0
 set macro_halo 1.0
