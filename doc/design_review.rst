@@ -244,3 +244,15 @@ These came from the routing and sign-off runs rather than from the plan.
        presented (test plan, Batch rate), and the batch runs in 300 fixed
        orders.
      - Bench run ``starvation``.
+   * - L7
+     - The channel under FIFO 0 and its corner of the strip held the last
+       router violations (23 in Routing run 10), where every FIFO macro's
+       read data pass west and FIFO 0's own come down, and cells there took
+       the channel's M1 to M4 for their pins. Repeaters and costlier repair
+       on the buffer's read paths crowded the strip further (9,446
+       violations, Routing run 13).
+     - serious
+     - Keep-outs under FIFO 0 and over its first 4 um of the strip; no
+       cells added to the strip for timing.
+     - Routing run 14 (record Routing runs 12 to 15); Sign-off run 4 routing
+       and LVS checks; router result in CI.

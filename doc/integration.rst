@@ -9,13 +9,14 @@ leaving on its east edge, and the test pins are on the north edge. We hand
 over the GDS, the abstract, Liberty, the netlist, SPEF, the constraints of the
 ``func`` and ``shift`` modes and the pin-order file.
 
-The block is not signed off. The figures below describe the layout of
-Routing run 10, built by the flow of commit 7a8e9f8, which Sign-off run 3
-judged from a clean checkout. The clock figures and most timing figures are
-the flow's own, on its extracted parasitics, and the slack, power and static
-drop of Sign-off run 3 are given where the notes name them. The parts of the
-power come from Sign-off run 2, on the layout of Routing run 4. Each figure
-names the run that it comes from.
+This is release 1.0 of rob, commit 7c0225e, which is signed off in both
+modes: ``make signoff`` in a clean clone of that commit ended SIGNOFF PASS
+(Sign-off run 4). The figures below describe its layout, Routing run 14. The
+clock figures and most timing figures are the flow's own, on its extracted
+parasitics, and the slack, power and static drop of Sign-off run 4 are given
+where the notes name them. The parts of the power come from Sign-off run 2,
+on the layout of Routing run 4. Each figure names the run that it comes
+from.
 
 Outline
 -------
@@ -33,21 +34,19 @@ die                      313.416 x 142.560 um, 44,680.6 um2 flow settings
 outline                  2.1985:1, south edge long          flow settings
 core                     309.096 x 138.240 um, 2.16 um      flow settings
                          inside every edge of the die
-starting utilization     61.95%                             Routing run 10
-placed utilization       70.5% of the core                  Routing run 10
-standard cells           106,023 cells, 15,221.8 um2        Routing run 10
+starting utilization     61.95%                             Routing run 14
+placed utilization       70.3% of the core                  Routing run 14
+standard cells           106,676 cells, 15,139.9 um2        Routing run 14
 memory macros            18, 14,836.4 um2                   netlist
 ======================== ================================== =====================
 
-The placed utilization is taken from the final DEF of Routing run 10 in the
-same way as the floorplan check takes it. The standard cells, the 2,703 taps
-and the macros cover 15,221.8, 78.8 and 14,836.4 um2, which is 30,137.0 um2
-of the core's 42,729.4 um2, and the fillers are left out.
+The placed utilization is taken from the final DEF of Routing run 14 in the
+same way as the floorplan check takes it, with the fillers left out.
 
 The floorplan is built in three bands from south to north, because all wide
 traffic leaves and returns through the south edge. The specification, section
 Floorplan, gives the reasons. Positions are in die coordinates from Routing
-run 10.
+run 14, whose macros and pins stand where those of Routing run 10 stood.
 
 ====== ================= ===================================================
 Band   y (um)            Contents
@@ -71,7 +70,10 @@ north  97.056 to 140.400 tracker and slot table, the ring node at the west
 The FIFO row stands west of the middle of the south edge, so that the pin
 channels of the buffer row open over FIFO macros and not over the FIFO row's
 own pin channels. Where the two kinds of channel met, detailed routing failed
-in the strip between the rows (record of Routing runs 9 to 11).
+in the strip between the rows (record of Routing runs 9 to 11). No cell stands
+in the channel under FIFO 0 (x 86.288 to 97.648 um) or in the first 4 um of
+the strip over it, where the read data of every FIFO macro pass west
+(record of Routing runs 12 to 15).
 
 No macro is turned. Each is placed as drawn or mirrored about its vertical
 axis, since the fins of a FinFET process run one way over the whole die.
@@ -97,8 +99,8 @@ ring out  east   M4    47    y 131.87 to 140.32     0.183
 test      north  M5    35    x 6.59 to 306.83       8.831
 ========= ====== ===== ===== ====================== ==========
 
-These are the pins of Routing run 10, as its floorplan placed them and as
-they stand in its final DEF. The NoC pins take the south edge from x 2.16 um
+These are the pins of Routing runs 10 and 14, as their floorplan placed them
+and as they stand in their final DEFs. The NoC pins take the south edge from x 2.16 um
 to the FIFO row's west end at 88.27 um, and the link pins take it from 5 um
 east of the row's east end, at 210.18 um, to 311.26 um. Between Routing runs
 4 and 10 the FIFO row moved west, by 12.2 um at its west end and 10.6 um at
@@ -142,7 +144,7 @@ with ``lnk_rsp_data[511]``.
 The clock pins sit with their groups. ``nclk`` is the easternmost NoC pin at
 x = 88.19 um, ``lclk`` the westernmost link pin at x = 210.25 um, ``rclk`` the
 northernmost west pin at y = 139.98 um and ``tclk`` is on the north edge at
-x = 165.52 um (Routing run 10).
+x = 165.52 um (Routing runs 10 and 14).
 
 Note that the two ring groups differ in length. The west group takes 42.5 um
 of its edge, while the east group has only the 8.4 um of its edge above the
@@ -154,7 +156,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are pins on the M9 straps of the block's grid. Routing
-run 10 has 29 straps of each net, 1.6 um wide and 10.8 um apart, running
+runs 10 and 14 have 29 straps of each net, 1.6 um wide and 10.8 um apart, running
 north to south over the core (y 2.15 to 140.41 um). The ``VDD`` straps are
 centred at x 6.76, 17.56 and so on to 309.16 um, and each ``VSS`` strap lies
 2.6 um west of its ``VDD`` strap, centre to centre (x 4.16 to 306.56 um). The
@@ -162,7 +164,7 @@ die feeds them from its bumps above M9. Sign-off holds every strap at the
 supply over its whole length when it computes the drop, so the die's grid
 should reach every one of them.
 
-The grid of Routing run 10, in um:
+The grid of Routing runs 10 and 14, in um:
 
 ========= ====================== ====================== ====================
 Layer     Core                   Over each FIFO macro   Over the buffer and
@@ -195,12 +197,15 @@ on ``VDD`` and 2.6% on ``VSS`` (record of Routing runs 6 to 8). That analysis
 read 10.3% and 9.2% on the old grid where sign-off measured 9.73% and 7.93%,
 so it is a guide only. Sign-off run 3 measured the grid of Routing run 10 at
 2.76% (19.3 mV) on ``VDD`` and 2.46% (17.2 mV) on ``VSS``, both at cells just
-west of FIFO 0.
+west of FIFO 0. On the same grid, Sign-off run 4 measured Routing run 14 at
+2.63% (18.4 mV) on ``VDD`` and 2.31% (16.2 mV) on ``VSS``, both at a leaf
+buffer of the lclk tree at the east end of the north band (x 296.2, y 106.7
+um).
 
 Sign-off computes the power at TT over the steady window of the sustained
 workload, with lclk at 640 ps and 0.9878 responses delivered per lclk cycle.
 The parts below come from Sign-off runs 1 and 2, both on the layout of
-Routing run 4. On Routing run 10 the total is 220.3 mW (Sign-off run 3),
+Routing run 4. On Routing run 14 the total is 218.2 mW (Sign-off run 4),
 whose parts were not taken apart.
 
 ============================================== ========== ==================
@@ -226,8 +231,9 @@ drop, counted from its M9 pins down to the cells at this power. That is
 down to rob's M9 pins must fit in whatever the die's budget leaves beyond
 those 3%. Sign-off run 2 measured 9.73% (68.1 mV) on ``VDD`` at FIFO macro 1
 and 7.93% (55.5 mV) on ``VSS`` at FIFO macro 8, on the grid of Routing run 4.
-That grid took three times rob's share. The grid of Routing run 10 keeps
-within it: 2.76% on ``VDD`` and 2.46% on ``VSS`` at 220.3 mW (Sign-off run 3).
+That grid took three times rob's share. The grid of Routing runs 10 and 14
+keeps within it: 2.63% on ``VDD`` and 2.31% on ``VSS`` at 218.2 mW on
+Routing run 14 (Sign-off run 4).
 
 Clocks
 ------
@@ -239,7 +245,7 @@ around it. The FIFO macros' write pins hang on the lclk tree and their read
 pins on the nclk tree. The specification allows 60 ps of skew in each domain,
 and at most 380 ps of insertion delay on lclk and nclk at SS.
 
-Arrival at SS in Routing run 10, on the flow's extracted parasitics, taken as
+Arrival at SS in Routing run 14, on the flow's extracted parasitics, taken as
 the midpoint of the early and late arrivals. The mean is over the register
 clock pins, and the range and skew are over the register and macro clock
 pins:
@@ -247,36 +253,36 @@ pins:
 ======= =========== ========== ============ =========== =========
 Clock   Frequency   Mean (ps)  Range (ps)   Skew (ps)   Limit
 ======= =========== ========== ============ =========== =========
-lclk    1.5625 GHz  310.5      300.4 to     37.4        380 / 60
-                               337.8
-nclk    1.6 GHz     217.8      215.1 to     16.7        380 / 60
-                               231.8
-rclk    200 MHz     218.9      217.5 to     3.7         60 (skew)
-                               221.2
+lclk    1.5625 GHz  320.3      312.8 to     32.0        380 / 60
+                               344.8
+nclk    1.6 GHz     224.0      221.1 to     9.3         380 / 60
+                               230.4
+rclk    200 MHz     202.6      200.3 to     4.1         60 (skew)
+                               204.5
 tclk    100 MHz     not yet    not yet      not yet     none
                     measured   measured     measured    stated
 ======= =========== ========== ============ =========== =========
 
-On lclk the clock pins of buffer bank 3, at the east end of the buffer row,
-arrive 25.8 and 27.2 ps after the register mean, at the top of the range. On
-nclk the read clock of FIFO macro 8 arrives last, 14.0 ps after the mean.
+On lclk the clock pins of buffer banks 1 and 2, in the middle of the buffer
+row, arrive 24.1 to 24.5 ps after the register mean, at the top of the range.
+On nclk the read clock of FIFO macro 8 arrives last, 6.4 ps after the mean.
 
 Mean arrival at the registers at each corner, on the flow's extracted
-parasitics (Routing run 10):
+parasitics (Routing run 14):
 
 ======= ========= ========= =========
 Clock   SS (ps)   TT (ps)   FF (ps)
 ======= ========= ========= =========
-lclk    310.5     240.1     203.5
-nclk    217.8     167.6     141.1
-rclk    218.9     172.7     148.2
+lclk    320.3     249.0     212.2
+nclk    224.0     171.6     144.0
+rclk    202.6     160.6     138.9
 tclk    not yet   not yet   not yet
         measured  measured  measured
 ======= ========= ========= =========
 
 The tclk rows are the shift mode, where ``tclk`` reaches every root through
 the root muxes. The flow reports only the functional clocks, so tclk on
-Routing run 10 was not read out of Sign-off run 3's reports. On the layout
+Routing run 14 was not read out of the sign-off reports. On the layout
 of Routing run 4, Sign-off run 2 measured a mean tclk arrival of 333.8 ps at SS, 262.5 ps at TT
 and 225.3 ps at FF.
 
@@ -293,12 +299,12 @@ other.
 
 For example, suppose the link neighbour's port registers see lclk 340 ps
 after its clock pin, and the top level drives both clock pins at the same
-time. At SS rob's registers then see the edge 29.5 ps before the
-neighbour's. The response input loses 29.5 ps of setup inside rob, out of
-the roughly 310 ps that the specification leaves it, and gains 29.5 ps of
-hold. The credit output gains 29.5 ps of setup at the neighbour and loses
-29.5 ps of hold there, against a hold budget of only 15 ps. The means also
-fall from SS to FF (lclk from 310.5 to 203.5 ps), so a balance struck at SS
+time. At SS rob's registers then see the edge 19.7 ps before the
+neighbour's. The response input loses 19.7 ps of setup inside rob, out of
+the roughly 310 ps that the specification leaves it, and gains 19.7 ps of
+hold. The credit output gains 19.7 ps of setup at the neighbour and loses
+19.7 ps of hold there, against a hold budget of only 15 ps. The means also
+fall from SS to FF (lclk from 320.3 to 212.2 ps), so a balance struck at SS
 holds at FF only if the neighbour's tree scales in the same way.
 
 Port budgets
@@ -342,24 +348,24 @@ uncertainty on lclk and nclk, 150 ps on rclk and 300 ps on tclk, and 8 ps of
 hold uncertainty on every clock. Cells and wires take a 5% derate either way,
 and the memory macros 10%.
 
-On the flow's extracted parasitics, Routing run 10 misses setup on lclk at SS
-by up to 49.0 ps (-489.1 ps in all), and the worst paths run inside the block
-from buffer bank 3 to the output stage (see Open misses). Every other clock
-and corner meets setup, and every hold check is met in both modes, with the
-worst hold slack +9.4 ps at FF. The worst nclk setup path starts at a port.
-``noc_desc_valid`` reaches the intake registers of the descriptor crossing
-with +8.3 ps at SS, so that port has almost nothing to spare beyond its
-310 ps. The flow's reports list only the five worst paths of each clock, so
-the slack of the other port paths is not known. On its own extraction with
-5% OCV, Sign-off run 3 gives -34.6 ps of setup at SS on the same buffer paths
-(29 endpoints), +10.4 ps at TT and +31.0 ps at FF, hold +9.2 ps at FF, and
-port skew within its limits on every clock (lclk 9.0 ps against 32 ps).
+On the flow's extracted parasitics, Routing run 14 meets setup on lclk at SS
+by +1.5 ps, on the read paths from the buffer macros to the output stage, and
+every other clock, corner and mode meets setup too. Every hold check is met
+in both modes, with the worst hold slack +10.1 ps at FF. The worst nclk setup
+path starts at a port: ``noc_rsp_ready`` reaches the output queue's entries
+with +10.2 ps at SS, so that port has little to spare beyond its 310 ps. The
+flow's reports list only the five worst paths of each clock, so the slack of
+the other port paths is not known. On its own extraction with 5% OCV,
+Sign-off run 4 gives setup of +10.4 ps at SS (bank 1's read data into
+``c6_data[400]``), +83.3 ps at TT and +112.7 ps at FF, and hold of +8.9 ps
+(func) and +8.2 ps (shift) at FF. The shift-mode hold minimum is an input:
+``lnk_rsp_data[490]`` into ``u_core.u_depcheck.c2_data[490]``, against the
+shift mode's hold budget of 0.
 
 After timing repair the flow puts a ``BUFx4_ASAP7_75t_R`` at every port that
-still meets anything other than a buffer or an inverter. Routing run 10 has
-61 of these port buffers, on 39 ring inputs, the 16 gated ``scan_out`` pins
-and six single inputs (``rrst_n``, ``scan_mode``, ``lnk_rsp_valid``,
-``noc_desc_valid`` and two bits of ``noc_desc_class``). In its final DEF every
+still meets anything other than a buffer or an inverter. Routing run 14 has
+63 of these port buffers (Routing run 10 had 61, on 39 ring inputs, the 16
+gated ``scan_out`` pins and six single inputs). In its final DEF every
 input pin meets only buffers or inverters, and every output pin is driven by
 one. Most bits of ``noc_rsp_data``, ``_tag`` and ``_status``, and
 ``noc_desc_ready``, are also read inside rob from the net of their pin, so a
@@ -418,8 +424,8 @@ The register copies are sent from the ring node, which sends nothing while
 within 40 rclk cycles (200 ns) of the last release, once the flush has
 finished. The four-state check holds all three resets low together for
 8 rclk cycles from unknown registers and finds no control output unknown in
-the 60 rclk cycles after the release, on the netlist of Routing run 4. It
-has not yet run on the netlist of Routing run 10. The testbench asserts each
+the 60 rclk cycles after the release, on the synthesized netlist and on the
+netlist of Routing run 14 (``make checks``). The testbench asserts each
 reset alone in mid-traffic, with an access in the first cycles after it.
 
 Scan
@@ -429,7 +435,7 @@ Every flip-flop is a scan flop except the six of the three reset
 synchronizers, which have an asynchronous reset and so no scan twin in
 ASAP7. After the first global placement the flops are stitched by location
 into 16 chains, in strips from west to east, with ``scan_in[k]`` and
-``scan_out[k]`` as the ends of chain ``k``. Routing run 10 has 18,991 scan
+``scan_out[k]`` as the ends of chain ``k``. Routing run 14 has 18,991 scan
 flops, in chain 0 of 1186 flops and chains 1 to 15 of 1187. The chain order
 follows the placement, so it changes with every layout, and the stitching
 writes a chain report with each chain's members in order.
@@ -437,9 +443,9 @@ writes a chain report with each chain's members in order.
 Where a chain passes from one clock tree to another, a lockup latch follows
 the last flop of the tree being left. It is open while that tree's clock is
 low, so the next tree's flop takes the bit half a cycle later whatever the
-skew between the trees, and it adds no cycle. Routing run 10 has 10 lockup
-latches, two in each of chains 0 to 2 and one in each of chains 3 to 6, and
-chains 7 to 15 stay on the lclk tree. The first stage of a synchronizer is
+skew between the trees, and it adds no cycle. Routing run 14 has 9 lockup
+latches, two in each of chains 0 to 2 and one in each of chains 3 to 5, and
+chains 6 to 15 stay on the lclk tree. The first stage of a synchronizer is
 never the last flop before a lockup latch or a scan output. Each
 ``scan_out`` passes an AND gate with ``scan_mode``, so it is 0 in functional
 mode.
@@ -447,7 +453,7 @@ mode.
 ASAP7's scan flop has only an inverted output, so every flop inverts the
 bit. A bit shifted in before rising edge ``k`` of tclk leaves before edge
 ``k + n`` in a chain of ``n`` flops, and it comes out inverted when ``n`` is
-odd. In Routing run 10 that is every chain but chain 0.
+odd. In Routing run 14 that is every chain but chain 0.
 
 The rules of the shift mode:
 
@@ -461,11 +467,10 @@ The rules of the shift mode:
 * Functional behaviour is defined only with ``scan_mode`` and ``scan_en``
   at 0.
 
-On the flow's extracted parasitics, Routing run 10 meets setup in shift mode
-by +4,388.8 ps at SS and hold by +9.4 ps at FF. The shift simulation of the
+On the flow's extracted parasitics, Routing run 14 meets setup in shift mode
+by +4,403.5 ps at SS and hold by +10.1 ps at FF. The shift simulation of the
 project's checks shifted 256 random bits through all 16 chains of the netlist
-of Routing run 4 with no bit wrong. It has not yet run on the netlist of
-Routing run 10, whose chains hold the flops in another order. Capture, with
+of Routing run 14 with no bit wrong (``make checks``). Capture, with
 ``scan_mode`` at 1 and ``scan_en`` at 0, is not one of the block's timed
 modes, so no capture cycle has been timed.
 
@@ -478,50 +483,29 @@ What rests on estimates
 * The macros (``fakeram7_64x256``, ``fakeregfile_64x64`` and
   ``fakeregfile_128x64``) are abstracts. The GDS has no layout inside them,
   so DRC and LVS do not see into them.
-* The route of Routing run 10 has 23 router violations, all at the west end
-  of the FIFO row. Extraction goes on past the shorts and opens that they
-  make, so every figure on its extracted parasitics is an estimate. This
-  covers the slacks above, among them the setup miss of 49.0 ps at SS, and
-  the clock figures.
-* The clock figures of Routing run 10 are the flow's own. Sign-off extracts
-  the layout again and applies its OCV derate (Sign-off run 3 for the
+* The clock figures of Routing run 14 are the flow's own. Sign-off extracts
+  the layout again and applies its OCV derate (Sign-off run 4 for the
   slacks above).
 * The power and the drop of Sign-off run 2 were computed on the layout of
   Routing run 4, with its 347 router violations and its older grid.
-* The DRC deck judged 96 of the die's 480 windows (Sign-off runs 2 and 3).
+* The DRC deck judged 96 of the die's 480 windows (Sign-off runs 2 to 4).
 
 Open misses
 -----------
 
-Each miss stands in the sign-off pending list with its figure:
-
-============== ================================================== ================
-Item           Figure                                             Run
-============== ================================================== ================
-routing        23 router violations, 25 markers in 9 rules by     Routing run 10,
-               sign-off, all in the channel under FIFO 0 and at   Sign-off run 3
-               its north-west corner (x 88.9 to 94.5 um), where
-               the read data of every FIFO macro pass west to the
-               NoC pins. None is at a macro's pins, and no net is
-               open.
-LVS            12 shorts between signal nets, where the router's  Sign-off run 3
-               shorts lie
-setup          -34.6 ps at SS in ``func`` on 29 endpoints (-49.0  Sign-off run 3,
-               ps in the flow's timing), from buffer bank 3's     Routing run 10
-               read data to the output stage's registers at
-               FIFO 0, about 190 um away, after the macro's
-               240 ps clock-to-output
-============== ================================================== ================
+The sign-off pending list is empty: Sign-off run 4 passed every check. Two
+margins are thin and worth watching at the top level. Setup at SS has
++10.4 ps in sign-off (+1.5 ps in the flow's own timing) on the read paths
+from the buffer macros to the output stage, which cross the block from the
+far banks, after the macros' 240 ps clock-to-output. Hold at FF has +8.2 ps,
+on an input in shift mode, so a top level that delivers ``lclk`` to rob
+later than to the link's registers eats into it.
 
 Putting every macro pin on the M4 and M5 tracks and keeping the router's
 vias off the link memory's pins cleared the link memory's LVS shorts and DRC
-markers of Sign-off run 2, and the grid of Routing run 10 brought the static
-drop within 3% (Sign-off run 3).
-
-The two items of Routing run 10 itself pull against each other along the
-FIFO row. With the row where Routing run 4 had it, the paths from buffer
-bank 3 met setup (Routing run 8 B), but once the macros kept their spacing,
-detailed routing failed at the west end of the row (Routing run 9 B). With
-the row moved west, the route comes close to closing and the far bank misses
-setup. Note also that hold at FF, at +9.2 ps in Sign-off run 3, is just
-short of the flow's 10 ps margin.
+markers of Sign-off run 2, the grid of Routing run 10 brought the static
+drop within 3% (Sign-off run 3), and the keep-outs at FIFO 0 cleared the last
+router violations and with them the setup miss (Routing run 14, Sign-off
+run 4). Repeaters on the buffer's long read nets, and repair that spent more
+area on them, crowded the strip between the macro rows beyond what detailed
+routing could close (record of Routing runs 12 to 15).

@@ -351,22 +351,24 @@ Hold
 
 Hold is closed at every corner in both modes on the extracted parasitics of
 the final layout, with hold-fixing cells, which the hold repair names, under
-7% of the standard-cell area. On Routing run 10 they take 6,143 cells and
-508.4 um2, 3.34% (``make hold-report``):
+7% of the standard-cell area. On Routing run 14 they take 5,769 cells and
+474.8 um2, 3.14% (``make hold-report``):
 
 ============ ========= ===================== =================================================
 Mode         Corner    Worst hold slack      Endpoint
 ============ ========= ===================== =================================================
-func         SS        +23.3 ps              ``u_core.u_slot_table.hash_q[1][1]`` scan input
-shift        SS        +23.3 ps              the same, on tclk
-func         TT        +15.7 ps              ``u_core.u_depcheck.retire_slot_q[7]`` scan input
-shift        TT        +15.7 ps              the same, on tclk
-func         FF        +9.4 ps               ``u_core.u_depcheck.retire_slot_q[7]`` scan input
-shift        FF        +9.4 ps               the same, on tclk
+func         SS        +27.3 ps              ``u_core.u_tracker.a2_line_match[95]`` scan input
+shift        SS        +27.3 ps              the same, on tclk
+func         TT        +16.4 ps              ``u_core.u_tracker.a2_line_match[95]`` scan input
+shift        TT        +16.4 ps              the same, on tclk
+func         FF        +10.3 ps              ``u_core.u_slot_table.tag_q[185][1]`` scan input
+shift        FF        +10.3 ps              the same, on tclk
 ============ ========= ===================== =================================================
 
 The flow repairs hold with a 10 ps margin over its own extraction, which the
-repair stage on the routed database reaches at SS and TT but not quite at FF.
+repair stage on the routed database reaches at every corner on Routing run 14.
+Sign-off's own extraction and derates read hold at FF as +8.9 ps in ``func``
+and +8.2 ps in ``shift`` (Sign-off run 4).
 
 Floorplan
 ---------
@@ -439,6 +441,15 @@ sizes and the macros stand up to 24 nm above a row edge. Macros back to back
 keep 72 nm between them, the M4 spacing to wide metal, since their
 obstructions cover M1 to M4.
 
+Every FIFO macro's read data pass west under FIFO 0 to the NoC side, and
+FIFO 0's own come down from its pin edge into the same corner of the south
+channel. Cells are kept out of the channel under FIFO 0, from 2 um west of
+the macro to 1 um east of it, and out of the first 4 um of the strip over it,
+so that the channel's M1 to M4 carry wires rather than cell pins. That corner
+was the most crowded spot of every placement by the router's routability
+estimate and held the last router violations of Routing run 10; with the
+keep-outs, Routing run 14 routes without a violation.
+
 The link memory's abstract starts its M4 supply stripes 48 nm inside the pin
 edge, 24 nm past the pins' ends. A via from M5 onto a pin needs an M4 patch
 for the layer's least area (0.002 um2), which the router lays toward the
@@ -487,7 +498,9 @@ pitch costs no routing. Denser M5 straps over the FIFO macros (0.216 um every
 2.16 um) lowered no drop and took the tracks that routing needed at the west
 end of the FIFO row (Routing run 8). With this grid sign-off measured 2.76% on
 VDD and 2.46% on VSS at 220.3 mW, the worst at cells just west of FIFO 0
-(Sign-off run 3).
+(Sign-off run 3), and on Routing run 14, with the keep-outs at FIFO 0, 2.63%
+and 2.31% at 218.2 mW, the worst at a leaf buffer of the lclk tree at the
+east end of the north band (Sign-off run 4).
 
 Clock trees and scan
 --------------------

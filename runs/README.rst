@@ -16,14 +16,15 @@ release cluster changed as its record says. Routing run 5 gives the repair
 stage's last kept round and the detailed route's count, since it was stopped
 there. The sign-off runs have records of their own (Sign-off runs 1 and 2), and
 their rows give sign-off's own slack and the router's count of the layout
-they judged. ``signoff.csv`` holds the main figures of Sign-off run 3, as
+they judged. ``signoff.csv`` holds the main figures of Sign-off run 4, as
 the sign-off command writes them with ``--record``; it is not edited by
 hand. Placement run 1 used the RTL of the working tree just before commit 910d346, with the same
 clock gate wrapper. Routing runs 6 to 11 ran flows of working trees on top of commit
 5400b0f, which commits 8a7e6af to 952ae89 then took up; ``working`` marks them, and their
 records give each flow. Where a run stopped before or in a repair stage that could not
 close the route, its slack and hold are those of global route; ``broken`` means that
-extraction went on past so many faults that the slack says nothing.
+extraction went on past so many faults that the slack says nothing. Routing runs 12, 13 and
+15 ran flows of working trees on top of commit 0cdcd70; their record gives each flow.
 
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
 Run              Commit  SLOTS      Stage reached           WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Cell area (um2)
@@ -53,4 +54,9 @@ Routing run 10   952ae89 188        GDS                     -49.0    -489     +9
 Routing run 10 B working 188        GDS                     -130.0   -12,299  +10.4     0        0      14,987
 Routing run 11   working 188        detailed route, stopped -82.0    -1,056   +10.1     0        1,225
 Sign-off run 3   65d4a4c 188        sign-off, FAIL          -34.6    -320     +9.2               23     15,222
+Routing run 12   working 188        global route            -63.3    -2,059   +0.9
+Routing run 13   working 188        detailed route, stopped -44.8    -775     +0.7      1        9,446
+Routing run 14   f16e747 188        GDS                     +1.5     0        +10.1     1        0      15,140
+Routing run 15   working 188        repair stage            +0.4     0        +10.2     1        0
+Sign-off run 4   7c0225e 188        sign-off, PASS          +10.4    0        +8.2               0      15,140
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
