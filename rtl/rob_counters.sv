@@ -16,9 +16,9 @@ module rob_counters
   output logic [COUNTERS*32-1:0] counters
 );
 
-  logic [COUNTERS-2:0]   event_q;
+  logic [CNT_SLOTS_IN_USE-1:0] event_q;
   logic [1:0]            freed_q;
-  logic [31:0]           count_q [COUNTERS];
+  logic [31:0]           count_q [CNT_SLOTS_PEAK];
 
   // events are registered first to keep the adders off the decision paths
   always_ff @(posedge clk) begin
@@ -38,7 +38,7 @@ module rob_counters
     end
   end
 
-  for (genvar i = 0; i < COUNTERS - 1; i++) begin : g_event
+  for (genvar i = 0; i < CNT_SLOTS_IN_USE; i++) begin : g_event
     always_ff @(posedge clk) begin
       if (reset) begin
         count_q[i] <= '0;
@@ -57,8 +57,25 @@ module rob_counters
     end
   end
 
-  for (genvar i = 0; i < COUNTERS; i++) begin : g_out
+  // greatest number of slots in use since the reset: the register holds the greatest value of
+  // the cycles before, and the word read out takes the present one in as well, so that a snapshot
+  // never shows SLOTS_PEAK below SLOTS_IN_USE
+  logic [31:0] peak_q;
+  logic [31:0] peak;
+
+  assign peak = (count_q[CNT_SLOTS_IN_USE] > peak_q) ? count_q[CNT_SLOTS_IN_USE] : peak_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      peak_q <= '0;
+    end else begin
+      peak_q <= peak;
+    end
+  end
+
+  for (genvar i = 0; i < CNT_SLOTS_PEAK; i++) begin : g_out
     assign counters[32*i +: 32] = count_q[i];
   end
+  assign counters[32*CNT_SLOTS_PEAK +: 32] = peak;
 
 endmodule

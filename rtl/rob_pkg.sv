@@ -33,7 +33,8 @@ package rob_pkg;
   localparam int CNT_BANK_STALL = 6;
   localparam int CNT_CREDIT_ERROR = 7;
   localparam int CNT_SLOTS_IN_USE = 8;
-  localparam int COUNTERS = 9;
+  localparam int CNT_SLOTS_PEAK = 9;
+  localparam int COUNTERS = 10;
 
   // Ring message fields
   localparam int RING_HOP_W = 4;
