@@ -57,21 +57,33 @@ module rob_counters
     end
   end
 
-  // greatest number of slots in use since the reset: the register holds the greatest value of
-  // the cycles before, and the word read out takes the present one in as well, so that a snapshot
-  // never shows SLOTS_PEAK below SLOTS_IN_USE
+  // greatest number of slots in use since the reset
+  // SLOTS_IN_USE rises by one a cycle at most, so the peak can only be passed by a rise of the
+  // count while it stands at the peak. Such a rise is registered, and in the cycle after it the
+  // count itself is the peak, which the register then copies. The word that the snapshot takes
+  // is the peak of the present cycle, so it is never below the count taken at the same edge. This
+  // keeps an adder and a magnitude compare off the path: a compare and select missed lclk by
+  // 119 ps, and an increment of the register by 182 ps, on the released placement.
   logic [31:0] peak_q;
+  logic        peak_rise_q;
   logic [31:0] peak;
+  logic        at_peak;
 
-  assign peak = (count_q[CNT_SLOTS_IN_USE] > peak_q) ? count_q[CNT_SLOTS_IN_USE] : peak_q;
+  assign peak = peak_rise_q ? count_q[CNT_SLOTS_IN_USE] : peak_q;
+  assign at_peak = peak_rise_q || count_q[CNT_SLOTS_IN_USE] == peak_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       peak_q <= '0;
+      peak_rise_q <= 1'b0;
     end else begin
       peak_q <= peak;
+      peak_rise_q <= at_peak && event_q[CNT_DESC_ORDERED] && freed_q == 2'd0;
     end
   end
+
+  assert property (@(posedge clk) disable iff (reset)
+    peak >= count_q[CNT_SLOTS_IN_USE]);
 
   for (genvar i = 0; i < CNT_SLOTS_PEAK; i++) begin : g_out
     assign counters[32*i +: 32] = count_q[i];
