@@ -26,10 +26,12 @@ SYNTH_NETLIST := $(BUILD)/synth/synth.v
 # $(call content_stamp,STAMP,FILES,SETTINGS) rewrites STAMP only when the sha256 of the files and the
 # settings differs from the one it holds. A stage whose target depends on the stamp is then rebuilt
 # when the content of its inputs changes, whatever their dates.
+# The new stamp is written under a name of the shell's own, so that two make runs that look at one
+# stage at once never trip over each other's file.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); printf '%s\n' '$(3)'; } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ sha256sum $(2); printf '%s\n' '$(3)'; } | sha256sum > $(1).new.$$$$; \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 .PHONY: FORCE
@@ -51,6 +53,8 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 
 # layout
 # flow/layout.mk defines the layout stages (place and later) on top of the synthesized netlist.
+# Release 1.1 is laid out by the ECO on release 1.0 (flow/eco.mk); LAYOUT_FROM=flow runs the whole flow.
+LAYOUT_FROM ?= eco
 include flow/layout.mk
 
 PLACED_DEF ?= $(BUILD)/layout/placed.def

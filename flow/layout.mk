@@ -53,6 +53,8 @@ $(LAYOUT)/$(1).sha256: $$($(1)_inputs) FORCE
 $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).sha256
 	$$(call run_layout,$(1),flow/$(1).tcl)
 endef
+
+ifeq ($(LAYOUT_FROM),flow)
 $(foreach stage,$(filter-out place,$(LAYOUT_STAGES)),$(eval $(call layout_stage,$(stage))))
 
 $(LAYOUT)/place.sha256: $(place_inputs) FORCE
@@ -70,6 +72,8 @@ $(PLACED_TIMING): $(LAYOUT)/place_timing.sha256
 	$(call run_layout,place_timing_shift,flow/place_timing.tcl,MODE=shift MODE_SDC=$(SHIFT_SDC))
 	@cat $(LAYOUT)/reports/placed_slack_func.txt $(LAYOUT)/reports/placed_slack_shift.txt > $@
 	@cat $@
+
+endif
 
 .PHONY: floorplan power-grid place layout-image pin-order floorplan-check-bad
 floorplan: $(LAYOUT)/floorplan.odb
@@ -119,16 +123,20 @@ floorplan-check-bad:
 # clock tree and routing
 # These stages time both modes at the slow, typical and fast corners. Each reads the database of the
 # one before and writes its own, under a stamp of the same kind as the placement stages.
-ROUTED_STAGES := cts route_global route_detail route_eco
+routed_common := $(CONSTRAINTS) flow/reports.tcl $(LAYOUT_HOOKS)
 FINAL_DEF := $(LAYOUT)/final.def
 FINAL_GDS := $(LAYOUT)/final.gds
-routed_common := $(CONSTRAINTS) flow/reports.tcl $(LAYOUT_HOOKS)
+ifeq ($(LAYOUT_FROM),flow)
+ROUTED_STAGES := cts route_global route_detail route_eco
 cts_inputs := $(LAYOUT)/place.odb $(routed_common)
 route_global_inputs := $(LAYOUT)/cts.odb $(routed_common)
 route_detail_inputs := $(LAYOUT)/route_global.odb $(routed_common)
 route_eco_inputs := $(LAYOUT)/route_detail.odb $(routed_common)
-finish_inputs := $(LAYOUT)/route_eco.odb $(routed_common)
 $(foreach stage,$(ROUTED_STAGES),$(eval $(call layout_stage,$(stage))))
+else
+include flow/eco.mk
+endif
+finish_inputs := $(LAYOUT)/route_eco.odb $(routed_common)
 
 $(LAYOUT)/finish.sha256: $(finish_inputs) FORCE
 	$(call content_stamp,$@,$(finish_inputs) flow/finish.tcl $(LAYOUT_SETTINGS),$(PNR_VERSION) $(PNR_THREADS))

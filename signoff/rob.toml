@@ -7,6 +7,7 @@ design = "design.json"
 [vars]
 build = "build/rob"
 layout_def = "build/rob/layout/final.def"
+release_def = "build/rob-1.0/layout/final.def"
 
 [files]
 synth = "$build/synth/synth.v"
@@ -122,6 +123,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains and their ports are wired only in the layout"
+
+# release 1.1
+# The layout of release 1.1 is that of release 1.0 with the ECO of SLOTS_PEAK, whose cells are
+# placed, clocked and routed with every released cell kept in its place.
+[frozen]
+start = "$release_def"
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 adds the SLOTS_PEAK register and its read as an ECO on the routed layout of release 1.0"
 
 # power workload: the steady window of the sustained run
 [power]
