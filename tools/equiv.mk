@@ -83,3 +83,29 @@ equiv-bad: $(SYNTH_NETLIST)
 	@status=0; $(call prove_netlist,bad_budget,equiv/ref.v,synth/synth.v,,5) || status=$$?; \
 	[ $$status -ne 0 ] || { echo "equiv-bad: a 5 s budget passed"; exit 1; }
 	@echo "equiv-bad: every bad input failed"
+
+# release 1.0 against release 1.1
+# With the read select of SLOTS_PEAK held inactive, the final netlist of release 1.1 must equal that
+# of release 1.0, so the new register and its read are all that the ECO changed. Without the hold
+# the two must differ.
+RELEASE_SELECT := eco_slots_peak_read_4
+release_netlists = \
+	$(MAKE) -s --no-print-directory base-layout-views && \
+	$(MAKE) -s --no-print-directory layout-views CHECK_DB=$(LAYOUT)/final.odb && \
+	$(call write_reference,ref) && \
+	sed -e '/^ *TAPCELL_/d' -e '/^ *FILLER/d' $(BASE_BUILD)/checks/final.v > $(EQUIV_DIR)/release_1_0.v && \
+	cp $(EQUIV_DIR)/ref.v.boxes $(EQUIV_DIR)/release_1_0.v.boxes && \
+	sed -e '/^ *TAPCELL_/d' -e '/^ *FILLER/d' $(CHECKS_DIR)/final.v > $(EQUIV_DIR)/release_1_1.v && \
+	python3 scripts/hold_output.py --netlist $(EQUIV_DIR)/release_1_1.v --instance $(RELEASE_SELECT) \
+		--value 1 --out $(EQUIV_DIR)/release_1_1_held.v
+
+.PHONY: equiv-release equiv-release-bad
+equiv-release: $(FINAL_DEF)
+	@$(release_netlists)
+	@$(call prove_netlist,release,equiv/release_1_0.v,equiv/release_1_1_held.v,scan_en: 0$(comma) scan_mode: 0,$(EQUIV_BUDGET))
+
+equiv-release-bad: $(FINAL_DEF)
+	@$(release_netlists)
+	@status=0; $(call prove_netlist,release_bad,equiv/release_1_0.v,equiv/release_1_1.v,scan_en: 0$(comma) scan_mode: 0,$(EQUIV_BUDGET)) || status=$$?; \
+	[ $$status -eq 1 ] || { echo "equiv-release-bad: the read left free ended in exit $$status, not 1"; exit 1; }
+	@echo "equiv-release-bad: without the hold the releases differ, as they should"
