@@ -1647,8 +1647,10 @@ module rob_tb;
     link_send_unknown(0, 1);
     wait_lclk(300);
     check(link_held == 0 && credit_idle_edges > 300, "a credit returned with the output full");
-    rsp_ready_pct = 100;
-    wait_drained();
+
+    // A response that waits for an older read still in the pool can only go
+    // once that read is answered, so the pool is answered here as well.
+    drain_all();
 
     // credit limits written with traffic
     gen_on = 1;
