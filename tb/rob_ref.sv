@@ -37,6 +37,10 @@ package rob_ref_pkg;
     int        rsp;
     bit        delivered;
     realtime   delivered_at;
+    bit        slot;
+    int        next;
+    int        answer;
+    bit        stuck;
   } read_t;
 
   typedef struct {
@@ -72,6 +76,7 @@ package rob_ref_pkg;
 
     real lclk_ns;
     int  order_cycles;
+    int  slots;
 
     read_t         reads[$];
     rsp_t          rsps[$];
@@ -94,6 +99,18 @@ package rob_ref_pkg;
     int credit_errors_min;
     int credit_errors_max;
 
+    // SLOTS_PEAK as a range. The low end is the greatest number of slot
+    // holders without a response at any time, counting only descriptors that
+    // are 32 lclk cycles old. The high end counts every read that may still
+    // hold a slot when a descriptor is taken.
+    int      slots_peak_min;
+    int      slots_peak_max;
+    realtime peak_min_t[$];
+    int      peak_min_value[$];
+    bit      slot_waiting[int];
+    int      slot_holder[bit [15:0]];
+    bit      slot_open[int];
+
     // delivery statistics
     int      delivered;
     int      required_open;
@@ -101,9 +118,10 @@ package rob_ref_pkg;
     realtime max_wait;
     int      max_wait_rsp;
 
-    function new(real lclk_period_ns);
+    function new(real lclk_period_ns, int slot_count);
       lclk_ns = lclk_period_ns;
       order_cycles = 32;
+      slots = slot_count;
       epoch = 0;
       link_in_reset = 0;
       link_release_t = 0;
@@ -124,6 +142,13 @@ package rob_ref_pkg;
       rsp_taken = 0;
       credit_errors_min = 0;
       credit_errors_max = 0;
+      slots_peak_min = 0;
+      slots_peak_max = 0;
+      peak_min_t.delete();
+      peak_min_value.delete();
+      slot_waiting.delete();
+      slot_holder.delete();
+      slot_open.delete();
     endfunction
 
     // register copies in force
@@ -215,6 +240,10 @@ package rob_ref_pkg;
       r.rsp = -1;
       r.delivered = 0;
       r.delivered_at = 0;
+      r.slot = 0;
+      r.next = -1;
+      r.answer = -1;
+      r.stuck = 0;
 
       if (r.epoch == epoch) begin
         if (r.order == ORDER_NO) begin
@@ -237,14 +266,95 @@ package rob_ref_pkg;
             desc_ordered_max++;
             desc_unordered_max++;
           end
-          if (line_tail.exists(hash))
+          if (line_tail.exists(hash)) begin
             r.prev = line_tail[hash];
+            reads[r.prev].next = id;
+          end
           line_tail[hash] = id;
           tag_open[tag] = id;
+          r.slot = 1;
+          slot_holder[tag] = id;
+          if (r.order == ORDER_YES)
+            slot_waiting[id] = 1;
         end
       end
       reads.push_back(r);
+      if (r.slot)
+        slot_taken(id, t);
       return id;
+    endfunction
+
+    // slots in use
+
+    // A slot is surely free once its response has been delivered, unless a
+    // younger read on its line may have linked behind it. That read was
+    // presented before the delivery, and then its own delivery frees the
+    // slot, because its record is read before it is released. Reads of an
+    // open class may or may not be in the chain, so the walk passes them.
+    function bit slot_freed(int id, realtime t);
+      realtime gone;
+      int next_id;
+      if (reads[id].answer < 0 || reads[id].stuck)
+        return 0;
+      if (rsps[reads[id].answer].count == 0)
+        return 0;
+      gone = rsps[reads[id].answer].delivered_at;
+      if (gone > t - 2.0 * lclk_ns)
+        return 0;
+      next_id = reads[id].next;
+      while (next_id >= 0) begin
+        int answer = reads[next_id].answer;
+        if (answer >= 0 && rsps[answer].presented < gone)
+          if (rsps[answer].count == 0 || rsps[answer].delivered_at > t - 2.0 * lclk_ns)
+            return 0;
+        if (reads[next_id].order == ORDER_YES)
+          break;
+        next_id = reads[next_id].next;
+      end
+      return 1;
+    endfunction
+
+    function void slot_taken(int id, realtime t);
+      int freed[$];
+      int in_use;
+      // freeing only lowers the count, so it is worked out only when the
+      // count could pass the high end
+      slot_open[id] = 1;
+      if (slot_open.size() <= slots_peak_max)
+        return;
+      foreach (slot_open[i])
+        if (slot_freed(i, t))
+          freed.push_back(i);
+      foreach (freed[i])
+        slot_open.delete(freed[i]);
+      in_use = (slot_open.size() < slots) ? slot_open.size() : slots;
+      if (in_use > slots_peak_max)
+        slots_peak_max = in_use;
+    endfunction
+
+    function void sample_slots(realtime t);
+      int held = 0;
+      if (slot_waiting.size() <= slots_peak_min)
+        return;
+      foreach (slot_waiting[i])
+        if (reads[i].accepted + order_cycles * lclk_ns <= t)
+          held++;
+      if (held > slots)
+        held = slots;
+      if (held > slots_peak_min) begin
+        slots_peak_min = held;
+        peak_min_t.push_back(t);
+        peak_min_value.push_back(held);
+      end
+    endfunction
+
+    // the low end for a snapshot taken at t or later
+    function int slots_peak_min_at(realtime t);
+      int value = 0;
+      foreach (peak_min_t[i])
+        if (peak_min_t[i] <= t)
+          value = peak_min_value[i];
+      return value;
     endfunction
 
     // A read binds its younger neighbours on the line while its own
@@ -284,6 +394,20 @@ package rob_ref_pkg;
         credit_errors_min++;
         credit_errors_max++;
       end
+
+      // the first response with a holder's tag answers its slot
+      if (credit_ok && slot_holder.exists(tag)) begin
+        int holder = slot_holder[tag];
+        sample_slots(t);
+        slot_holder.delete(tag);
+        slot_waiting.delete(holder);
+        reads[holder].answer = idx;
+        // A response that may have come before the slot was taken leaves
+        // the slot pending until lrst_n.
+        if (t - reads[holder].accepted < order_cycles * lclk_ns)
+          reads[holder].stuck = 1;
+      end
+
       if (read_id >= 0 && credit_ok) begin
         if (reads[read_id].rsp < 0) begin
           reads[read_id].rsp = idx;

@@ -750,7 +750,7 @@ module rob_tb;
     case (addr)
       8'h00: return {16'h0, reg_class_map};
       8'h01: return reg_credit_limit;
-      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18: begin
+      8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h19: begin
         known = 0;
         return seen;
       end
@@ -878,10 +878,17 @@ module rob_tb;
     int unsigned bank_stall;
     int unsigned credit_error;
     int unsigned slots_in_use;
+    int unsigned slots_peak;
   } counters_t;
 
+  // SLOTS_PEAK is read after SLOTS_IN_USE. Its snapshot is the same or a
+  // later one, and the peak never falls until lrst_n, so it can never read
+  // below the SLOTS_IN_USE read before it.
   task automatic read_counters(output counters_t c, input bit wait_snapshot = 1, input bit show = 1);
     bit [31:0] v;
+    realtime start = $realtime;
+    realtime oldest = (wait_snapshot ? start + 2100.0 : start) - 2000.0;
+    model.sample_slots(start);
     if (wait_snapshot)
       #2100.0;
     reg_read(8'h10, v);
@@ -902,10 +909,22 @@ module rob_tb;
     c.credit_error = v;
     reg_read(8'h18, v);
     c.slots_in_use = v;
+    reg_read(8'h19, v);
+    c.slots_peak = v;
     if (show)
-      $display("counters: ordered %0d unordered %0d dup %0d bypassed %0d buffered %0d released %0d bank_stall %0d credit_error %0d slots %0d",
+      $display("counters: ordered %0d unordered %0d dup %0d bypassed %0d buffered %0d released %0d bank_stall %0d credit_error %0d slots %0d peak %0d (model %0d to %0d)",
                c.desc_ordered, c.desc_unordered, c.dup_tag, c.bypassed, c.buffered, c.released,
-               c.bank_stall, c.credit_error, c.slots_in_use);
+               c.bank_stall, c.credit_error, c.slots_in_use, c.slots_peak,
+               model.slots_peak_min_at(oldest), model.slots_peak_max);
+
+    // no lrst_n since the oldest snapshot that the reads can return
+    if (!model.link_in_reset && model.link_release_t + 100.0 < oldest) begin
+      check(c.slots_peak >= c.slots_in_use,
+            $sformatf("SLOTS_PEAK %0d below SLOTS_IN_USE %0d", c.slots_peak, c.slots_in_use));
+      check(c.slots_peak >= model.slots_peak_min_at(oldest) && c.slots_peak <= model.slots_peak_max,
+            $sformatf("SLOTS_PEAK %0d, expected %0d to %0d", c.slots_peak,
+                      model.slots_peak_min_at(oldest), model.slots_peak_max));
+    end
   endtask
 
   // Counters from a snapshot taken after RSP_RELEASED reached the given
@@ -919,6 +938,40 @@ module rob_tb;
       reg_read(8'h15, v);
     check(v == released, $sformatf("RSP_RELEASED %0d, expected %0d", v, released));
     read_counters(c, 0, show);
+  endtask
+
+  // SLOTS_IN_USE and SLOTS_PEAK read in consecutive rclk cycles, so that
+  // most pairs come from one snapshot. The response to a message comes two
+  // rclk edges after it is driven.
+  task automatic read_slot_pairs(int pairs, ref int unsigned in_use[$], ref int unsigned peak[$]);
+    bit [31:0] values[$];
+    int reads = 2 * pairs;
+    while (ring_busy)
+      @(posedge rclk);
+    ring_busy = 1;
+    @(posedge rclk);
+    for (int k = 0; k < reads + 2; k++) begin
+      #0.001;
+      ring_in_valid <= k < reads;
+      ring_in_write <= 0;
+      ring_in_done <= 0;
+      ring_in_hop <= 0;
+      ring_in_addr <= k[0] ? 8'h19 : 8'h18;
+      ring_in_data <= 0;
+      if (k >= 2) begin
+        check(r_out[46] === 1'b1, "ring read of a slot pair not returned");
+        values.push_back(r_out[31:0]);
+      end
+      @(posedge rclk);
+    end
+    #0.001;
+    ring_in_valid <= 0;
+    ring_in_addr <= 0;
+    ring_busy = 0;
+    for (int k = 0; k < pairs; k++) begin
+      in_use.push_back(values[2 * k]);
+      peak.push_back(values[2 * k + 1]);
+    end
   endtask
 
   // counters against the model, with the block idle and drained
@@ -1069,6 +1122,8 @@ module rob_tb;
     reg_write(8'h00, 32'h0000_00FF);
     reg_read(8'h00, v);
     check(v == 32'h0000_00FF, $sformatf("CLASS_MAP reads %h after a write of 00FF", v));
+    reg_read(8'h19, v);
+    check(v == 0, $sformatf("SLOTS_PEAK reads %0d after reset", v));
     reg_settle();
   endtask
 
@@ -1515,6 +1570,7 @@ module rob_tb;
     end
     read_counters(c, 1);
     check(c.slots_in_use == SLOTS, $sformatf("SLOTS_IN_USE %0d with %0d ordered reads outstanding", c.slots_in_use, SLOTS));
+    check(c.slots_peak == SLOTS, $sformatf("SLOTS_PEAK %0d with every slot taken", c.slots_peak));
 
     // an ordered descriptor now waits, and holds the channel
     got = accepted_total;
@@ -1600,6 +1656,43 @@ module rob_tb;
     end
 
     check_counters_idle(c);
+    check(c.slots_peak == SLOTS, $sformatf("SLOTS_PEAK %0d after the drain, %0d before it", c.slots_peak, SLOTS));
+
+    // the peak restarts at lrst_n
+    lrst_pulse(8);
+    wait_credits(48);
+    check_counters_idle(c);
+    check(c.slots_peak == 0, $sformatf("SLOTS_PEAK %0d after lrst_n", c.slots_peak));
+
+    // Every slot taken again from a peak of 0. SLOTS_IN_USE reaches a new
+    // high in every lclk cycle of the intake, so a pair from one snapshot
+    // shows whether SLOTS_PEAK takes in the present count as well.
+    ids.delete();
+    for (int k = 0; k < SLOTS; k++)
+      offer(new_tag(), ordered_class(), new_hash(), 0, 1);
+    begin
+      int unsigned in_use[$];
+      int unsigned peak[$];
+      int rising = 0;
+      read_slot_pairs(24, in_use, peak);
+      foreach (in_use[k]) begin
+        check(peak[k] >= in_use[k] && peak[k] <= SLOTS,
+              $sformatf("intake: SLOTS_PEAK %0d read after SLOTS_IN_USE %0d", peak[k], in_use[k]));
+        if (in_use[k] > 0 && in_use[k] < SLOTS)
+          rising++;
+      end
+      $display("intake: %0d of %0d slot pairs read while SLOTS_IN_USE was rising", rising, in_use.size());
+    end
+    wait_accepted();
+    for (int k = 0; k < SLOTS; k++)
+      ids.push_back(last_read_id - (SLOTS - 1) + k);
+    ids.shuffle();
+    wait_eligible();
+    foreach (ids[k])
+      link_send(ids[k]);
+    wait_drained();
+    check_counters_idle(c);
+    check(c.slots_peak == SLOTS, $sformatf("SLOTS_PEAK %0d after %0d slots were taken and freed", c.slots_peak, SLOTS));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1889,7 +1982,7 @@ module rob_tb;
     counters_t c;
     counters_t c0;
     bit [31:0] limits[6] = '{0, 63, 64, 100, 32'hFFFF_FFC5, 17};
-    bit [7:0] unlisted[6] = '{8'h02, 8'h05, 8'h0F, 8'h19, 8'h80, 8'hFF};
+    bit [7:0] unlisted[6] = '{8'h02, 8'h05, 8'h0F, 8'h1A, 8'h80, 8'hFF};
 
     // forwarding: one cycle per hop, hop counted down, done passed through
     for (int k = 0; k < 24; k++) begin
@@ -2521,7 +2614,7 @@ module rob_tb;
     gen_recent.delete();
     check_count = 0;
     fail_count = 0;
-    model = new(lclk_ns);
+    model = new(lclk_ns, SLOTS);
 
     case (test_name)
       "workload":     watchdog_ns = 30000.0;
