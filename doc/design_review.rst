@@ -256,3 +256,32 @@ These came from the routing and sign-off runs rather than from the plan.
        cells added to the strip for timing.
      - Routing run 14 (record Routing runs 12 to 15); Sign-off run 4 routing
        and LVS checks; router result in CI.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only ``SLOTS_PEAK`` register (Tongatapu-ROB
+interface, Registers), which changes only the counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A peak register taken by the snapshot alone holds only the cycles
+       before, so at the edge where ``SLOTS_IN_USE`` first reaches a new
+       high the snapshot shows ``SLOTS_PEAK`` one below it (41 against 42
+       while the slots fill, in a variant of the RTL, Bench run 2).
+     - minor
+     - The snapshot takes the greater of the peak register and the present
+       count.
+     - Bench run ``exhaust`` (24 pairs of ``SLOTS_IN_USE`` and
+       ``SLOTS_PEAK`` read in consecutive rclk cycles while the slots fill
+       from a peak of 0, 188 with every slot taken and after the drain, 0
+       after ``lrst_n``) and the range and order checks of ``SLOTS_PEAK`` in
+       every counter read (test plan, Reference model).

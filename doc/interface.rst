@@ -182,7 +182,18 @@ Address Name           Type  Reset   Description
 0x17    CREDIT_ERROR   RO    0       responses presented without a credit
                                      (dropped)
 0x18    SLOTS_IN_USE   RO    0       slots allocated and not yet freed
+0x19    SLOTS_PEAK     RO    0       greatest value of SLOTS_IN_USE since
+                                     ``lrst_n`` was last released
 ======= ============== ===== ======= ======================================
+
+``SLOTS_PEAK`` lives in lclk beside the other counters and is cleared only by
+``lrst_n``. The snapshot takes it at the same lclk edge as ``SLOTS_IN_USE``,
+and its value there includes the count at that edge, so one snapshot never
+shows ``SLOTS_PEAK`` below ``SLOTS_IN_USE``. Two reads may return different
+snapshots, but the peak falls only at ``lrst_n``, so a read of
+``SLOTS_PEAK`` after a read of ``SLOTS_IN_USE`` returns at least that value
+unless ``lrst_n`` came between their snapshots. It never exceeds
+``SLOTS`` (188). In release 1.0, address 0x19 is unlisted and reads 0.
 
 A write to ``CLASS_MAP`` applies to descriptors accepted after the new map has
 reached the NoC side, which takes at most 40 rclk cycles. A write to
