@@ -279,18 +279,23 @@ handshake, also repeating, copies all of them at one lclk edge into a holding
 register and from there into rclk, where ring reads find them.
 
 ``SLOTS_IN_USE`` counts allocations up and frees down, from events
-registered a cycle before. ``SLOTS_PEAK`` is a register beside it that holds
-the greatest count of the cycles before, and the word that the holding
-register takes is the greater of that register and the present count. The
-snapshot therefore shows the count of its own edge in both words, even at the
-edge where the count first reaches a new high, and the interface's rule that
-a snapshot never shows ``SLOTS_PEAK`` below ``SLOTS_IN_USE`` holds. For
-example, while 188 descriptors are taken back to back after ``lrst_n``, the
-count rises by one in every lclk cycle, and a peak register read out alone
-would show 41 in a snapshot whose ``SLOTS_IN_USE`` is 42 (Bench run 2). The
-lclk reset clears the peak register with the counters, and ``rrst_n`` leaves
-it alone. The protocol models keep no counters, so the register is outside
-what they check.
+registered a cycle before, so it rises by one in a cycle at most. The peak
+can therefore be passed only by a rise of the count while the count stands
+at it. We register that rise (``peak_rise_q``), and in the next cycle the
+count itself is the new peak, which the peak register then copies. The word
+that the holding register takes is the count in a cycle after such a rise
+and the peak register otherwise, so the snapshot shows the peak of its own
+edge, and the interface's rule that a snapshot never shows ``SLOTS_PEAK``
+below ``SLOTS_IN_USE`` holds (an assertion in the RTL checks it every
+cycle). For example, while 188 descriptors are taken back to back after
+``lrst_n``, the count rises by one in every lclk cycle, and a peak register
+read out alone would show 41 in a snapshot whose ``SLOTS_IN_USE`` is 42
+(Bench run 2). Only an equality compare lies ahead of a flop. A magnitude
+compare with a select, and an increment of the peak, missed lclk by 119 and
+182 ps on the released placement (ECO runs 1 and 2). The lclk reset clears
+the peak register with the counters, and ``rrst_n`` leaves it alone. The
+protocol models keep no counters, so the register is outside what they
+check.
 
 Size
 ----

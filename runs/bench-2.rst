@@ -1,7 +1,11 @@
 Bench run 2: SLOTS_PEAK on the 1.0 and 1.1 RTL
 ===============================================
 
-Release 1.1 adds ``SLOTS_PEAK`` at 0x19 (RTL at commit 839cbca). The bench of
+Release 1.1 adds ``SLOTS_PEAK`` at 0x19. This run used the first form of the
+register (RTL at commit 839cbca, a compare and select); the form of the
+release (commit 7b4c29b, the count's rises followed) gives the same values at
+every read, and its bench runs are those of the CI run of the release
+commit. The bench of
 commit 97a9d40 keeps it in the reference model as a range, reads it after
 ``SLOTS_IN_USE`` in every counter read, reads 0 after the resets at the start
 of every run, and in ``exhaust`` reads 188 with every slot taken and after the
