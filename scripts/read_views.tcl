@@ -39,6 +39,11 @@ proc count {number noun} {
   return [expr {$number == 1 ? "1 $noun" : "$number ${noun}s"}]
 }
 
+# The worst of a port's setup, hold or late times is the greatest, of its early times the least.
+proc worst {kind values} {
+  return [expr {$kind eq "early" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+}
+
 proc text_of {file} {
   set in [open $file]
   set text [read $in]
@@ -233,21 +238,102 @@ check [regexp {TAPCELL_ASAP7} $physical_text] "netlist with physical cells" "hol
   "rob_top_physical.v has no tap cell"
 
 # Liberty models
-foreach corner $corners {
-  set liberty_ports [dict create]
-  foreach record [records liberty_$corner.txt port] {
-    dict set liberty_ports [lindex $record 1] [direction [lindex $record 2]]
+# One model a mode and corner, each read and timed in a session of its own. A model written with
+# another corner's libraries loaded would keep the nominal conditions of its name but not its
+# delays, so the clock-to-output must also fall from SS to FF.
+set mode_clocks {func {lclk nclk rclk} shift tclk}
+set mode_words {func "functional mode" shift "scan shift mode"}
+set nominal {SS {0.63 100} TT {0.70 25} FF {0.77 0}}
+set figures [dict create]
+set trees [dict create]
+foreach mode {func shift} {
+  foreach corner $corners {
+    set item "Liberty $mode $corner"
+    set file liberty_${mode}_$corner.txt
+    set liberty_ports [dict create]
+    foreach record [records $file port] {
+      dict set liberty_ports [lindex $record 1] [direction [lindex $record 2]]
+    }
+    if {[dict size $liberty_ports] == 0} {
+      result FAIL "$item ports" "no port read from rob_top_${mode}_$corner.lib"
+      continue
+    }
+    compare_ports $item $database_ports $liberty_ports
+
+    lassign [lindex [records $file library] 0] - name voltage temperature
+    lassign [dict get $nominal $corner] corner_voltage corner_temperature
+    check [expr {$name eq "rob_top_${mode}_$corner" && $voltage == $corner_voltage && $temperature == $corner_temperature}] \
+      "$item library" "$name at $voltage V and $temperature C" \
+      "$name at $voltage V and $temperature C, against rob_top_${mode}_$corner at $corner_voltage V and $corner_temperature C"
+
+    lassign [lindex [records $file arcs] 0] - setup hold edges
+    check [expr {$setup > 0 && $hold > 0 && $edges > 0}] "$item arcs" \
+      "$setup setup, $hold hold and $edges clock-to-output groups" \
+      "$setup setup, $hold hold and $edges clock-to-output groups"
+    set related [lrange [lindex [records $file related] 0] 1 end]
+    set expected [lsort [dict get $mode_clocks $mode]]
+    check [expr {$related eq $expected}] "$item clocks" "every arc on [join $expected {, }]" \
+      "arcs on [join $related {, }], against [join $expected {, }] in this mode"
+
+    set comment [lindex [records $file comment] 0 1]
+    set words [dict get $mode_words $mode]
+    check [expr {[string first "typical view only" $comment] >= 0 && [string first $words $comment] >= 0 \
+        && [string first " at $corner," $comment] >= 0}] "$item caveat" \
+      "names the $words, $corner and the typical-only memory views" \
+      "does not name the $words, $corner and the typical-only memory views"
+
+    lassign [lindex [records $file joined] 0] - joined crossed crossed_names
+    set timed [dict create]
+    foreach kind {setup hold late early} {
+      foreach record [records $file $kind] {
+        lassign $record - port clock value
+        dict incr timed $kind
+        regsub {\[\d+\]$} $port {} base
+        set key [list $base $clock $kind]
+        if {[dict exists $figures $mode $corner $key]} {
+          set value [worst $kind [list [dict get $figures $mode $corner $key] $value]]
+        }
+        dict set figures $mode $corner $key $value
+      }
+    }
+    foreach record [records $file tree] {
+      lassign $record - clock side value
+      dict set trees $mode $clock $corner $side $value
+    }
+    set counts [lmap kind {setup hold late early} {expr {[dict exists $timed $kind] ? [dict get $timed $kind] : 0}}]
+    lassign $counts setup_paths hold_paths late_paths early_paths
+    check [expr {$joined eq [dict size $database_ports] && $crossed == 0 && $setup_paths > 0 && $hold_paths > 0 \
+        && $late_paths > 0}] "$item timer" \
+      "one instance in a top of its own, $joined pins joined by name, $setup_paths setup, $hold_paths hold\
+        and $late_paths clock-to-output paths timed" \
+      "$joined pins joined, $crossed to another port ($crossed_names), $setup_paths setup, $hold_paths hold\
+        and $late_paths clock-to-output paths timed"
   }
-  compare_ports "Liberty $corner" $database_ports $liberty_ports
-  set text [text_of $views_dir/rob_top_$corner.lib]
-  set setup [regexp -all {timing_type : setup_rising} $text]
-  set hold [regexp -all {timing_type : hold_rising} $text]
-  set arcs [regexp -all {timing_type : rising_edge} $text]
-  check [expr {$setup > 0 && $hold > 0 && $arcs > 0}] "Liberty $corner arcs" \
-    "$setup setup, $hold hold and $arcs clock-to-output groups" \
-    "$setup setup, $hold hold and $arcs clock-to-output groups"
-  check [regexp {typical view only} $text] "Liberty $corner caveat" "states the typical-only memory views" \
-    "no word of the typical-only memory views"
+
+  set falling 1
+  set text {}
+  foreach kind {late early} {
+    set values {}
+    foreach corner $corners {
+      set found {}
+      if {[dict exists $figures $mode $corner]} {
+        dict for {key figure} [dict get $figures $mode $corner] {
+          if {[lindex $key 2] eq $kind} {
+            lappend found $figure
+          }
+        }
+      }
+      lappend values [expr {[llength $found] > 0 ? [worst $kind $found] : ""}]
+    }
+    lassign $values slow typical fast
+    if {"" in $values || !($slow > $typical && $typical > $fast)} {
+      set falling 0
+    }
+    set listed [lmap corner $corners value $values {string cat "$corner " [expr {$value eq "" ? "none" : [format %.1f $value]}]}]
+    lappend text "[expr {$kind eq "late" ? "latest" : "earliest"}] clock-to-output [join $listed {, }] ps"
+  }
+  check $falling "Liberty $mode corners" "[join $text {; }], falling from SS to FF" \
+    "[join $text {; }], not falling from SS to FF"
 }
 
 # parasitics
@@ -327,10 +413,61 @@ puts $out "set of extraction rules for all three corners."
 if {[info exists ::env(VIEWS_EXTRACTION_NOTE)] && [file exists $::env(VIEWS_EXTRACTION_NOTE)]} {
   puts $out "The flow's own note on that extraction reads \"[string trim [text_of $::env(VIEWS_EXTRACTION_NOTE)]]\"."
 }
-puts $out "The Liberty models are of the functional mode, from the SDC without its driving cells. Their"
-puts $out "arcs leave out exceptions with -through or -to, and the budgets of the ports are the SDC's."
+puts $out "The Liberty models are rob_top_MODE_CORNER.lib, one for each mode and corner, each written from"
+puts $out "its mode's SDC without the driving cells. Their arcs leave out exceptions with -through or -to,"
+puts $out "and the budgets of the ports are the SDC's. The shift models hold scan_mode and scan_en at 1"
+puts $out "and the functional clocks at 0, so they have no arcs on those pins."
 puts $out "The abstract blocks M1 to M9 over the whole die, its pins included, as the router writes it."
 puts $out "The memory macros in the GDS are their LEF abstracts, since the kit ships no layout for them."
+
+# figures
+puts $out ""
+puts $out "Liberty figures"
+puts $out ""
+puts $out "Times in ps at rob's pins, as the timer reads the models with 20 ps edges and 4 fF loads. Setup and"
+puts $out "hold count from the clock edge at the clock pin, and clock-to-output runs from that edge to the"
+puts $out "output. Each is the worst over the bits of the port: the greatest setup, hold and late time and"
+puts $out "the least early time."
+set kinds {setup hold late early}
+foreach mode {func shift} {
+  set keys {}
+  foreach corner $corners {
+    if {[dict exists $figures $mode $corner]} {
+      lappend keys {*}[dict keys [dict get $figures $mode $corner]]
+    }
+  }
+  set keys [lsort -unique $keys]
+  set keys [lsort -integer -index 0 [lsort -index 1 [lmap key $keys {list [lsearch $kinds [lindex $key 2]] $key}]]]
+  set keys [lmap item $keys {lindex $item 1}]
+  puts $out ""
+  puts $out [format "%-6s %-20s %-6s %-6s %8s %8s %8s" mode port clock time {*}$corners]
+  foreach key $keys {
+    lassign $key base clock kind
+    set row {}
+    foreach corner $corners {
+      lappend row [expr {[dict exists $figures $mode $corner $key] ? [format %.1f [dict get $figures $mode $corner $key]] : "-"}]
+    }
+    puts $out [format "%-6s %-20s %-6s %-6s %8s %8s %8s" $mode $base $clock $kind {*}$row]
+  }
+}
+puts $out ""
+puts $out "The models' clock insertion, from each clock pin to the earliest and latest register behind it,"
+puts $out "in ps at a 20 ps edge, with the constraints' derates:"
+puts $out ""
+puts $out [format "%-6s %-6s %15s %15s %15s" mode clock {*}$corners]
+dict for {mode clocks} $trees {
+  dict for {clock by_corner} $clocks {
+    set row {}
+    foreach corner $corners {
+      if {[dict exists $by_corner $corner min] && [dict exists $by_corner $corner max]} {
+        lappend row "[dict get $by_corner $corner min] to [dict get $by_corner $corner max]"
+      } else {
+        lappend row -
+      }
+    }
+    puts $out [format "%-6s %-6s %15s %15s %15s" $mode $clock {*}$row]
+  }
+}
 close $out
 
 if {$failed > 0} {

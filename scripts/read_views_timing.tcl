@@ -1,4 +1,4 @@
-# Netlist, SPEF, SDC and Liberty models of rob_top as an integrator reads them in the timer
+# Netlist, SPEF and SDC of rob_top as an integrator reads them in the timer
 
 source [file dirname [info script]]/timing_setup.tcl
 
@@ -52,22 +52,4 @@ if {[catch {read_sdc $views_dir/rob_top_$mode.sdc} message]} {
   }
 }
 close $out
-if {$mode ne "func"} {
-  exit 0
-}
-
-# timing models
-# The buses stand as pins of their own beside their bits, and are left out.
-foreach model_corner $corner_tags {
-  read_liberty $views_dir/rob_top_$model_corner.lib
-  set out [open $work_dir/liberty_$model_corner.txt w]
-  set pins [get_lib_pins -quiet rob_top_$model_corner/rob_top/*]
-  set names [lmap pin $pins {get_name $pin}]
-  foreach pin $pins name $names {
-    if {[lsearch -glob $names "$name\\\[*"] < 0} {
-      puts $out [list port $name [get_property $pin direction]]
-    }
-  }
-  close $out
-}
 puts "views readback: timer done"

@@ -58,6 +58,7 @@ VIEWS_DEF ?= $(FINAL_DEF)
 VIEWS_SPEF ?= $(LAYOUT)/final.spef
 VIEWS_GDS ?= $(FINAL_GDS)
 VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
 views_env = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(VIEWS_DB) CHECK_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS) \
 	VIEWS_WORK=$(VIEWS_WORK)
 
@@ -82,9 +83,11 @@ views:
 		$(call place_and_route,scripts/views_sdc.tcl))
 	@$(call view_step,sdc_shift,$(views_env) VIEWS_MODE=shift VIEWS_SOURCE_SDC=$(SHIFT_SDC) \
 		$(call place_and_route,scripts/views_sdc.tcl))
-	@for corner in $(VIEWS_CORNERS); do \
-		$(call view_step,liberty_$$corner,$(views_env) VIEWS_CORNER=$$corner \
-			$(call place_and_route,scripts/views_liberty.tcl)); \
+	@for mode in $(VIEWS_MODES); do \
+		for corner in $(VIEWS_CORNERS); do \
+			$(call view_step,liberty_$${mode}_$$corner,$(views_env) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+				$(call place_and_route,scripts/views_liberty.tcl)); \
+		done; \
 	done
 	@for corner in $(VIEWS_CORNERS); do cp $(VIEWS_SPEF) $(VIEWS)/rob_top_$$corner.spef; done
 	@cp $(VIEWS_GDS) $(VIEWS)/rob_top.gds
@@ -105,13 +108,23 @@ VIEWS_EXTRACTION_NOTE ?= $(LAYOUT)/reports/final_extraction.txt
 read_views = env VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(1) VIEWS_PIN_ORDER=$(2) VIEWS_REPORT=$(3) \
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' VIEWS_EXTRACTION_NOTE=$(VIEWS_EXTRACTION_NOTE) tclsh scripts/read_views.tcl
 
+# $(call read_liberty,LIBERTY,MODE,WORK) reads one model and times it in a top of its own, in a
+# timer session of its own.
+read_liberty = env VIEWS_LIBERTY=$(1) VIEWS_SDC=$(VIEWS)/rob_top_$(2).sdc VIEWS_WORK=$(3) \
+	$(call timer,scripts/read_views_liberty.tcl)
+
 views-readback:
 	@test -f $(VIEWS)/rob_top.lef || { echo "FAIL views readback: no views in $(VIEWS), make views writes them"; exit 1; }
 	@$(call view_step,read_lef,env TECH_LEF=$(TECH_LEF) VIEWS_LEF=$(VIEWS)/rob_top.lef VIEWS_WORK=$(VIEWS_WORK) \
 		$(call place_and_route,scripts/read_views_lef.tcl))
-	@for mode in func shift; do \
+	@for mode in $(VIEWS_MODES); do \
 		$(call view_step,read_timing_$$mode,env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(VIEWS)/rob_top.v \
 			VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_MODE=$$mode $(call timer,scripts/read_views_timing.tcl)); \
+	done
+	@for mode in $(VIEWS_MODES); do \
+		for corner in $(VIEWS_CORNERS); do \
+			$(call view_step,read_liberty_$${mode}_$$corner,$(call read_liberty,$(VIEWS)/rob_top_$${mode}_$$corner.lib,$$mode,$(VIEWS_WORK))); \
+		done; \
 	done
 	@$(call view_step,read_gds,$(call gds_facts,$(VIEWS)/rob_top.gds,$(VIEWS_WORK)/gds.txt))
 	@status=0; $(call read_views,$(VIEWS_WORK),$(VIEWS)/pin_order.txt,$(VIEWS_REPORT)) \
@@ -123,7 +136,9 @@ views-readback:
 	exit $$status
 
 # The bad case is the readback of the same views with an abstract whose SIZE is 8 um short and
-# whose first output pin is an input, and with two neighbors swapped in the pin order.
+# whose first output pin is an input, with two neighbors swapped in the pin order, with a shift
+# model for FF that holds the SS delays under FF's name and conditions, and with a functional model
+# for TT that is the shift model renamed.
 VIEWS_BAD := $(BUILD)/views-bad
 
 views-readback-bad:
@@ -136,12 +151,23 @@ views-readback-bad:
 		$(VIEWS)/rob_top.lef > $(VIEWS_BAD)/rob_top.lef
 	@awk '!/^#/ && ++n == 2 { held = $$0; next } !/^#/ && n == 3 { print; print held; n++; next } 1' \
 		$(VIEWS)/pin_order.txt > $(VIEWS_BAD)/pin_order.txt
+	@sed -e 's/rob_top_shift_SS/rob_top_shift_FF/; s/nom_temperature : 100.0;/nom_temperature : 0.0;/' \
+		-e 's/nom_voltage : 0.63;/nom_voltage : 0.77;/; s/"VDD", 0.63/"VDD", 0.77/; s/ at SS,/ at FF,/' \
+		$(VIEWS)/rob_top_shift_SS.lib > $(VIEWS_BAD)/rob_top_shift_FF.lib
+	@sed -e 's/rob_top_shift_TT/rob_top_func_TT/' \
+		-e 's/scan shift mode ([^)]*)/functional mode (scan_mode, scan_en and tclk at 0)/' \
+		$(VIEWS)/rob_top_shift_TT.lib > $(VIEWS_BAD)/rob_top_func_TT.lib
+	@for model in shift_FF func_TT; do \
+		$(call read_liberty,$(VIEWS_BAD)/rob_top_$$model.lib,$${model%_*},$(VIEWS_BAD)) \
+			> $(VIEWS_BAD)/read_liberty_$$model.log 2>&1 \
+			|| { tail -n 20 $(VIEWS_BAD)/read_liberty_$$model.log; echo "FAIL views readback: the bad model $$model was not read"; exit 1; }; \
+	done
 	@env TECH_LEF=$(TECH_LEF) VIEWS_LEF=$(VIEWS_BAD)/rob_top.lef VIEWS_WORK=$(VIEWS_BAD) \
 		$(call place_and_route,scripts/read_views_lef.tcl) > $(VIEWS_BAD)/read_lef.log 2>&1
 	@status=0; $(call read_views,$(VIEWS_BAD),$(VIEWS_BAD)/pin_order.txt,$(VIEWS_BAD)/readback.txt) \
 		> $(VIEWS_BAD)/readback.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then cat $(VIEWS_BAD)/readback.log; echo "FAIL views readback: the bad case passed"; exit 1; fi; \
-	for item in 'LEF size' 'LEF directions' 'pin order sequence'; do \
+	for item in 'LEF size' 'LEF directions' 'pin order sequence' 'Liberty shift corners' 'Liberty func TT clocks'; do \
 		grep -q "^FAIL $$item:" $(VIEWS_BAD)/readback.log \
 			|| { cat $(VIEWS_BAD)/readback.log; echo "FAIL views readback: the bad case did not fail on $$item"; exit 1; }; \
 	done

@@ -1,13 +1,15 @@
-# Liberty timing model of rob_top at one corner (VIEWS_CORNER: SS, TT or FF)
+# Liberty timing model of rob_top in one mode (VIEWS_MODE: func or shift) at one corner (VIEWS_CORNER)
 
 source [file dirname [info script]]/timing_setup.tcl
 
 # One corner a session. With several corners loaded, the fast model can take the slow corner's
 # clock-to-output, which would hide hold misses at the top.
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
-set model_sdc $::env(VIEWS_WORK)/rob_top_func_model.sdc
-set lib_file $views_dir/rob_top_$corner.lib
+set model_sdc $::env(VIEWS_WORK)/rob_top_${mode}_model.sdc
+set library rob_top_${mode}_$corner
+set lib_file $views_dir/$library.lib
 
 read_design $design_path
 foreach lib [corner_libraries $corner] {
@@ -15,12 +17,15 @@ foreach lib [corner_libraries $corner] {
 }
 read_spef $spef_files
 read_sdc $model_sdc
-write_timing_model -library_name rob_top_$corner -cell_name rob_top $lib_file
+write_timing_model -library_name $library -cell_name rob_top $lib_file
 
 # caveat
 # The memory macros have a typical view only, which every corner uses under a derate.
-set caveat "rob_top in functional mode at $corner, from the routed database and its extracted parasitics.\
-  The 18 memory macros have a typical view only, used at every corner with a 10% derate,\
+set conditions [dict create \
+  func "functional mode (scan_mode, scan_en and tclk at 0)" \
+  shift "scan shift mode (scan_mode and scan_en at 1, lclk, nclk and rclk held low, every root on tclk)"]
+set caveat "rob_top in [dict get $conditions $mode] at $corner, from the routed database and its extracted\
+  parasitics. The 18 memory macros have a typical view only, used at every corner with a 10% derate,\
   so every arc through a macro is an estimate."
 set in [open $lib_file]
 set text [read $in]
