@@ -90,7 +90,7 @@ equiv-bad: $(SYNTH_NETLIST)
 # the two must differ.
 RELEASE_SELECT := eco_slots_peak_read_4
 release_netlists = \
-	$(MAKE) -s --no-print-directory base-layout-views && \
+	$(MAKE) -s --no-print-directory base-layout-views CHECKS_DIR=$(BASE_BUILD)/checks && \
 	$(MAKE) -s --no-print-directory layout-views CHECK_DB=$(LAYOUT)/final.odb && \
 	$(call write_reference,ref) && \
 	sed -e '/^ *TAPCELL_/d' -e '/^ *FILLER/d' $(BASE_BUILD)/checks/final.v > $(EQUIV_DIR)/release_1_0.v && \
