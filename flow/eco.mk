@@ -74,3 +74,14 @@ $(ECO_REPORT): $(FINAL_DEF) $(BASE_LAYOUT)/final.def flow/eco_report.py
 	python3 flow/eco_report.py --before $(BASE_LAYOUT)/final.def --after $(FINAL_DEF) \
 		--slack-before $(BASE_LAYOUT)/reports/final_slack_items.txt \
 		--slack-after $(LAYOUT)/reports/final_slack_items.txt --out $@
+
+# picture of the changed area, the north-west corner where the counters and the snapshot sit
+ECO_IMAGE := $(LAYOUT)/eco_area.png
+ECO_IMAGE_AREA := -1 92 62 143
+.PHONY: eco-image
+eco-image: $(ECO_IMAGE)
+$(ECO_IMAGE): $(ECO_REPORT) flow/eco_image.tcl
+	@grep '^added' $(ECO_REPORT) | awk '{print $$2}' > $(LAYOUT)/eco_added.txt
+	@$(layout_env) IMAGE=$(abspath $@) IMAGE_WIDTH=900 IMAGE_AREA='$(ECO_IMAGE_AREA)' \
+		IMAGE_INSTANCES=$(LAYOUT)/eco_added.txt $(call draw_layout,flow/eco_image.tcl) > $(LAYOUT)/eco_image.log 2>&1
+	@test -s $@ || { tail -n 20 $(LAYOUT)/eco_image.log; exit 1; }
