@@ -9,14 +9,17 @@ leaving on its east edge, and the test pins are on the north edge. We hand
 over the GDS, the abstract, Liberty, the netlist, SPEF, the constraints of the
 ``func`` and ``shift`` modes and the pin-order file.
 
-This is release 1.0 of rob, commit 7c0225e, which is signed off in both
-modes: ``make signoff`` in a clean clone of that commit ended SIGNOFF PASS
-(Sign-off run 4). The figures below describe its layout, Routing run 14. The
-clock figures and most timing figures are the flow's own, on its extracted
-parasitics, and the slack, power and static drop of Sign-off run 4 are given
-where the notes name them. The parts of the power come from Sign-off run 2,
-on the layout of Routing run 4. Each figure names the run that it comes
-from.
+This is release 1.1 of rob. It is release 1.0 (commit 7c0225e, Sign-off run
+4) with the read-only counter word ``SLOTS_PEAK`` at 0x19, taken into the
+released layout as an ECO (ECO run 4). The ECO added 484 cells in the
+north-west corner and moved none, so the outline, the macros, the pins, the
+grid and the clock trees are those of release 1.0, and the figures of
+Routing run 14 below hold for release 1.1 unless a paragraph says otherwise.
+The clock figures and most timing figures are the flow's own, on its
+extracted parasitics, and the slack, power and static drop of the sign-off
+runs are given where the notes name them. The parts of the power come from
+Sign-off run 2, on the layout of Routing run 4. Each figure names the run
+that it comes from.
 
 Outline
 -------
@@ -436,9 +439,13 @@ synchronizers, which have an asynchronous reset and so no scan twin in
 ASAP7. After the first global placement the flops are stitched by location
 into 16 chains, in strips from west to east, with ``scan_in[k]`` and
 ``scan_out[k]`` as the ends of chain ``k``. Routing run 14 has 18,991 scan
-flops, in chain 0 of 1186 flops and chains 1 to 15 of 1187. The chain order
-follows the placement, so it changes with every layout, and the stitching
-writes a chain report with each chain's members in order.
+flops, in chain 0 of 1186 flops and chains 1 to 15 of 1187. The ECO of
+release 1.1 put each of its 97 new flops into the chain of the nearest
+released flop on its clock, just ahead of that flop, so chains 0, 1 and 2
+are now 1,224, 1,230 and 1,203 flops long and the others 1,187 (19,088 scan
+flops, ECO run 4). The chain order follows the placement, so it changes with
+every layout, and the stitching and the ECO write a chain report with each
+chain's members in order.
 
 Where a chain passes from one clock tree to another, a lockup latch follows
 the last flop of the tree being left. It is open while that tree's clock is
@@ -453,7 +460,7 @@ mode.
 ASAP7's scan flop has only an inverted output, so every flop inverts the
 bit. A bit shifted in before rising edge ``k`` of tclk leaves before edge
 ``k + n`` in a chain of ``n`` flops, and it comes out inverted when ``n`` is
-odd. In Routing run 14 that is every chain but chain 0.
+odd. In release 1.1 that is every chain but chains 0 and 1.
 
 The rules of the shift mode:
 
@@ -470,9 +477,21 @@ The rules of the shift mode:
 On the flow's extracted parasitics, Routing run 14 meets setup in shift mode
 by +4,403.5 ps at SS and hold by +10.1 ps at FF. The shift simulation of the
 project's checks shifted 256 random bits through all 16 chains of the netlist
-of Routing run 14 with no bit wrong (``make checks``). Capture, with
+of Routing run 14 with no bit wrong (``make checks``). The same
+check passes on the 16 chains of release 1.1 (ECO run 4). Capture, with
 ``scan_mode`` at 1 and ``scan_en`` at 0, is not one of the block's timed
 modes, so no capture cycle has been timed.
+
+The hand-off views hold a Liberty model of the shift mode for each corner
+(``rob_top_shift_SS.lib``, ``_TT`` and ``_FF``), written from the shift SDC
+in a session of its own for each corner and without the SDC's driving
+cells, beside the functional models (``rob_top_func_*.lib``). Every arc is
+on ``tclk``. On the views of ECO run 4 the scan outputs and the other
+outputs leave 456.2 to 839.5 ps after ``tclk`` at SS, 345.0 to 606.5 ps at
+TT and 281.7 to 493.2 ps at FF, and ``scan_in[0]`` needs 211.5, 184.9 and
+176.0 ps of hold at SS, TT and FF, at the table's smallest slews. A top
+level that shifts rob's chains with its neighbours' on one ``tclk`` should
+time them against these models, one corner at a time.
 
 What rests on estimates
 -----------------------
