@@ -16,7 +16,7 @@ release cluster changed as its record says. Routing run 5 gives the repair
 stage's last kept round and the detailed route's count, since it was stopped
 there. The sign-off runs have records of their own (Sign-off runs 1 and 2), and
 their rows give sign-off's own slack and the router's count of the layout
-they judged. ``signoff.csv`` holds the main figures of Sign-off run 4, as
+they judged. ``signoff.csv`` holds the main figures of the last whole sign-off run, as
 the sign-off command writes them with ``--record``; it is not edited by
 hand. Placement run 1 used the RTL of the working tree just before commit 910d346, with the same
 clock gate wrapper. Routing runs 6 to 11 ran flows of working trees on top of commit
@@ -25,6 +25,11 @@ records give each flow. Where a run stopped before or in a repair stage that cou
 close the route, its slack and hold are those of global route; ``broken`` means that
 extraction went on past so many faults that the slack says nothing. Routing runs 12, 13 and
 15 ran flows of working trees on top of commit 0cdcd70; their record gives each flow.
+Routing run 16 is release 1.0 rebuilt on the present machine, the base of release 1.1's ECO.
+ECO runs 1 and 2 are the RTL forms of commit 839cbca and of a working tree between it and
+7b4c29b, judged at the ECO's global route, and ECO run 3 the flow of bd73660 before its repair
+stage locked the released cells. Sign-off run 5 was stopped by the machine running out of memory
+while other runs shared it; its record is that of Sign-off run 6.
 
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
 Run              Commit  SLOTS      Stage reached           WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Cell area (um2)
@@ -59,4 +64,13 @@ Routing run 13   working 188        detailed route, stopped -44.8    -775     +0
 Routing run 14   f16e747 188        GDS                     +1.5     0        +10.1     1        0      15,140
 Routing run 15   working 188        repair stage            +0.4     0        +10.2     1        0
 Sign-off run 4   7c0225e 188        sign-off, PASS          +10.4    0        +8.2               0      15,140
+Bench run 2      97a9d40 188        bench                                                               (rsp_per_cycle 0.9862; 1.0 RTL: bench FAIL)
+Routing run 16   4bd6c4f 188        GDS                     +1.5     0        +10.1     1        0      15,140
+ECO run 1        839cbca 188        ECO global route        -118.6   -5,054   +9.4      0
+ECO run 2        working 188        ECO global route        -181.8   -3,850   +9.4      0
+ECO run 3        working 188        GDS                     +0.9     0        +10.1     0        0      15,209
+ECO run 4        bd73660 188        GDS                     +1.5     0        +10.1     0        0      15,209
+Sign-off run 5   89234b3 188        sign-off, stopped
+CI run 1         2aeff37 188        CI, 26 of 28 passed     +1.5     0        +10.1     0        0      15,209
+Sign-off run 6   2aeff37 188        sign-off, PASS          +10.3    0        +8.0               0      15,209
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================

@@ -135,6 +135,21 @@ less than 0.1 ps, except rclk, whose read path to ``ring_out_data`` now
 passes the OR term (setup at SS 33 ps lower, at +1,935 ps; hold at SS 2.5 ps
 lower, at +51.7 ps).
 
+Overflow before detailed routing
+--------------------------------
+
+The run table gives Routing run 14 one overflowed gcell edge. Its rebuild,
+Routing run 16, ends global routing with none (``congestion: 0 overflowed
+gcell edges`` in ``route_global.log``, and no congestion report written).
+The router's last incremental pass, over 20 nets, first left an overflow of
+3,464 and cleared it in its own rerouting passes (GRT-0752), and it warned
+that 23% of the die asks for more than detailed routing can fill, up to
+150% near (110.6, 46.7) um (GRT-9012). That point is the pin channel of the
+second buffer pair, where it meets the strip over the FIFO row. The one edge
+of the table's row was not found in any report of the rebuild, so where it
+lay stays unrecorded. The ECO's own global route left no overflow (its
+congestion report is empty), so its detailed route started with none.
+
 Proofs and checks
 -----------------
 
