@@ -30,6 +30,8 @@ ECO runs 1 and 2 are the RTL forms of commit 839cbca and of a working tree betwe
 7b4c29b, judged at the ECO's global route, and ECO run 3 the flow of bd73660 before its repair
 stage locked the released cells. Sign-off run 5 was stopped by the machine running out of memory
 while other runs shared it; its record is that of Sign-off run 6.
+Correlation 1 is Correlation run 1, the flow's timing of the rebuilt Routing run 14 against
+sign-off's; its WNS and hold are the flow's, where sign-off's are +10.4 and +8.2 ps.
 
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
 Run              Commit  SLOTS      Stage reached           WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Cell area (um2)
@@ -73,4 +75,5 @@ ECO run 4        bd73660 188        GDS                     +1.5     0        +1
 Sign-off run 5   89234b3 188        sign-off, stopped
 CI run 1         2aeff37 188        CI, 26 of 28 passed     +1.5     0        +10.1     0        0      15,209
 Sign-off run 6   2aeff37 188        sign-off, PASS          +10.3    0        +8.0               0      15,209
+Correlation 1    12aa0cb 188        timing correlation      +1.5     0        +10.1     0        0      15,140
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
