@@ -16,10 +16,18 @@ proc hook::route_repair_options {} {
   return [list -droute_time_limit 900]
 }
 
+# The layer range of the global route stage's long macro nets, kept by global and detailed
+# routing and by the repairs; buffers that a repair puts on such a net pass it on.
+proc hook::long_macro_net_layers {} {
+  if {[llength $::long_macro_nets] > 0} {
+    set_net_routing -layers $::long_macro_net_layers [get_nets $::long_macro_nets]
+  }
+}
+
 # Timing repair on the routed database, with the flow's margins. The link memory's pins keep
 # violations that no route mends, so extraction goes on past the faults they make.
 proc hook::routed_timing_repair {} {
-  repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+  repair_routed_timing -all_gains -setup_margin $::setup_margin -hold_margin $::hold_margin \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1200]
 }
