@@ -1,5 +1,5 @@
-# Closing route of rob: the router goes on from the repair stage's wires until no violation is
-# left, then the final wires are checked
+# Closing route of rob: the nets of the repair stage's last violations are routed again until
+# none is left, then the final wires are checked
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/reports.tcl
@@ -12,11 +12,60 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The repair stage's rounds route only the nets that they change, within a time limit, and can
-# leave a few shorts where nets routed again meet (Routing run 20: 6 shorts on M6). The router
-# mends them from its own wires, which it moves only round the violations.
-set drc_report $report_dir/route_close_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-  {*}[hook route_repair_options]
+# leave a few shorts where nets routed again meet (Routing run 20: 6 shorts on M6 over the buffer
+# row). Going on from those wires alone, the router still had 2 of them after 900 s. So the nets
+# of each violation lose their wires and are routed again from global routes, as a new start
+# round them, up to three times. The repair stage's check wrote its violations beside its
+# database; they are kept under the stage's own name.
+proc violation_nets {report} {
+  set names {}
+  set in [open $report]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $in
+  return $names
+}
+
+file copy -force $report_dir/route_drc.rpt $report_dir/route_eco_check_drc.rpt
+set drc_report $report_dir/route_eco_check_drc.rpt
+set block [ord::get_db_block]
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set names [violation_nets $drc_report]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "route_close: attempt $attempt routes the [llength $names] nets of the violations again: [join $names]"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  global_route -end_incremental
+  set drc_report $report_dir/route_close_drc_$attempt.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+    {*}[hook route_repair_options]
+}
 
 # The last count of routing violations comes from a check of the final wires.
 set drc_report $report_dir/route_drc.rpt
