@@ -16,8 +16,9 @@ proc hook::route_repair_options {} {
   return [list -droute_time_limit 900]
 }
 
-# The layer range of the global route stage's long macro nets, kept by global and detailed
-# routing and by the repairs; buffers that a repair puts on such a net pass it on.
+# The layer range that the repair and final route stages give the late nets of the memory macros
+# (long_macro_nets), kept by global and detailed routing and by the repairs; buffers that a repair
+# puts on such a net pass it on.
 proc hook::long_macro_net_layers {} {
   if {[llength $::long_macro_nets] > 0} {
     set_net_routing -layers $::long_macro_net_layers [get_nets $::long_macro_nets]
