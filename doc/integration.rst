@@ -21,6 +21,27 @@ runs are given where the notes name them. The parts of the power come from
 Sign-off run 2, on the layout of Routing run 4. Each figure names the run
 that it comes from.
 
+Release 1.2 gates the clocks of the slot rows, the walk queue and the counter
+holding register (598 clock gates) and is laid out anew, on release 1.1's
+die, macros and pins: its hand-off LEF equals release 1.1's to the byte
+(Pins run 1). Its layout is Routing run 20. Where this section's paragraphs
+give release 1.1's figures, release 1.2's are these:
+
+========================================== ===================================
+Figure, release 1.2                        Value (run)
+========================================== ===================================
+setup at SS, func, flow's parasitics       -0.1 ps (Routing run 20)
+setup at SS, func, sign-off                @@ISETUP@@ (Sign-off run 8)
+hold, worst, flow / sign-off               +10.3 ps at FF / @@IHOLD@@
+lclk at SS, insertion and spread           315.2 to 356.3 ps, 41.0 ps
+nclk at SS, insertion and spread           199.5 to 218.5 ps, 18.9 ps
+standard cells, hold cells                 15,989.8 um2; 9,787 (4.86%)
+power on the workload                      @@IPOWER@@ (Sign-off run 8)
+scan chains                                16 of 1,193 flops, 11 lockup
+                                           latches
+spare cells                                520 in 40 groups (Spare cells)
+========================================== ===================================
+
 Outline
 -------
 

@@ -92,4 +92,10 @@ Clock tree run 7 0673720 188        clock tree              -35.2    -2,077   +1
 Routing run 18   0673720 188        GDS                     -94.5    -911     +10.3     0        0      15,989
 Power run 3      0673720 188        power by group, 1.2                                                 167.5 mW at TT, extracted
 Pins run 1       0673720 188        LEF against 1.1                                                     1,251 pins equal
+Sign-off run 7   44ff804 188        power and goals only                                                195.5 mW on Routing run 18
+Routing run 19   7463828 188        detailed route, stopped -54.3    -12,398  +4.1      0        13,456
+Routing run 21   c8afac5 188        detailed route, stopped -135.9   -43,362  +3.7      0                15,530 (not in main)
+CI run 2         44ff804 188        CI, passed                                                          4,884 s from nothing
+Routing run 20   8c5dd0b 188        GDS                     -0.1     -0.1     +10.3     0        0      15,990
+Sign-off run 8   66df2ed 188        @@SO8@@
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================

@@ -65,8 +65,12 @@ database (``make -k checks``); their results are in the sign-off record.
 Not checked
 -----------
 
-The repair and closing stages each ran up against the router's time limits
-(900 s for the first route call of a stage); their results depend on where
-those limits fell, which at a fixed thread count repeats. The closing route
+The repair and closing stages ran up against the router's wall-time limits
+(900 s for a stage's first route call, 1,200 s for the repair's rounds), and
+where such a limit falls depends on the machine's speed and load, not only on
+the thread count. A rebuild on another machine or beside other work, such as
+CI's, may therefore reach a different route and slack from the same commit;
+this run was made with a second layout run beside it for its first 40
+minutes. The closing route
 stage's first try, going on from the repair stage's wires alone, left 2 of
 the 6 shorts after 900 s; that try is not in the committed flow.
