@@ -31,12 +31,13 @@ give release 1.1's figures, release 1.2's are these:
 Figure, release 1.2                        Value (run)
 ========================================== ===================================
 setup at SS, func, flow's parasitics       -0.1 ps (Routing run 20)
-setup at SS, func, sign-off                @@ISETUP@@ (Sign-off run 8)
-hold, worst, flow / sign-off               +10.3 ps at FF / @@IHOLD@@
+setup at SS, func, sign-off                -4.2 ps, one endpoint (Sign-off run 8)
+hold, worst, flow / sign-off               +10.3 ps at FF / +8.8 ps at FF
 lclk at SS, insertion and spread           315.2 to 356.3 ps, 41.0 ps
 nclk at SS, insertion and spread           199.5 to 218.5 ps, 18.9 ps
 standard cells, hold cells                 15,989.8 um2; 9,787 (4.86%)
-power on the workload                      @@IPOWER@@ (Sign-off run 8)
+power on the workload                      195.53 mW on Routing run 18
+                                           (Sign-off run 7)
 scan chains                                16 of 1,193 flops, 11 lockup
                                            latches
 spare cells                                520 in 40 groups (Spare cells)

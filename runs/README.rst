@@ -36,6 +36,12 @@ to 7); their hold column is the worst over the corners after the stage's repair,
 judged by its tree alone. Correlation 1 is Correlation run 1, the flow's timing of the rebuilt Routing run 14 against
 sign-off's; its WNS and hold are the flow's, where sign-off's are +10.4 and +8.2 ps.
 
+Routing run 21 ran commit c8afac5, a change of the scan stitching that is not in main
+(its record gives the change). Sign-off run 7 ran only the power and goals checks; Sign-off
+run 8 was stopped before its DRC, gate-level bench, mutants, timing audits and goals ended,
+so its row gives sign-off's slack and hold from the checks that had ended, and it wrote no
+row of ``signoff.csv``.
+
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
 Run              Commit  SLOTS      Stage reached           WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Cell area (um2)
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
@@ -97,5 +103,6 @@ Routing run 19   7463828 188        detailed route, stopped -54.3    -12,398  +4
 Routing run 21   c8afac5 188        detailed route, stopped -135.9   -43,362  +3.7      0                15,530 (not in main)
 CI run 2         44ff804 188        CI, passed                                                          4,884 s from nothing
 Routing run 20   8c5dd0b 188        GDS                     -0.1     -0.1     +10.3     0        0      15,990
-Sign-off run 8   66df2ed 188        @@SO8@@
+Sign-off run 8   66df2ed 188        sign-off, stopped       -4.2     -4.2     +8.8               0      15,990
+Correlation 2    66df2ed 188        timing correlation      -0.1     -0.1     +10.3              0      15,990 (sign-off SPEF: -4.6)
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
