@@ -14,8 +14,8 @@ Sign-off run 8 is ``make signoff`` (``signoff run signoff/rob.toml -j 4
 beside it but the project's own checks for its first minutes. The layout
 was built by the flow of commit 8c5dd0b; the run started at commit 66df2ed,
 which changes a comment of the router hooks only. It did not end: it was stopped at
-about 2 hours 15 minutes, when this session had to close, with DRC on 36 of
-its 96 windows (one window at a time, about 2.4 minutes each, where Sign-off
+1 hour 53 minutes, when the time set for it was up, with DRC on 43 of
+its 96 windows (one window at a time, about 2.2 minutes each, where Sign-off
 run 6 took 104 minutes in all) and the gate-level bench on the final
 netlist, the timing audits and the mutant runs still going. The checks that
 had ended, from its log::
