@@ -124,15 +124,16 @@ floorplan-check-bad:
 routed_common := $(CONSTRAINTS) flow/reports.tcl $(LAYOUT_HOOKS)
 FINAL_DEF := $(LAYOUT)/final.def
 FINAL_GDS := $(LAYOUT)/final.gds
-ROUTED_STAGES := cts route_global route_detail route_eco route_close route_final
+ROUTED_STAGES := cts route_global route_detail route_eco route_close route_final route_margin
 cts_inputs := $(LAYOUT)/place.odb $(routed_common)
 route_global_inputs := $(LAYOUT)/cts.odb $(routed_common)
 route_detail_inputs := $(LAYOUT)/route_global.odb $(routed_common)
 route_eco_inputs := $(LAYOUT)/route_detail.odb $(routed_common)
 route_close_inputs := $(LAYOUT)/route_eco.odb $(routed_common)
 route_final_inputs := $(LAYOUT)/route_close.odb $(routed_common)
+route_margin_inputs := $(LAYOUT)/route_final.odb $(routed_common)
 $(foreach stage,$(ROUTED_STAGES),$(eval $(call layout_stage,$(stage))))
-finish_inputs := $(LAYOUT)/route_final.odb $(routed_common)
+finish_inputs := $(LAYOUT)/route_margin.odb $(routed_common)
 
 $(LAYOUT)/finish.sha256: $(finish_inputs) FORCE
 	$(call content_stamp,$@,$(finish_inputs) flow/finish.tcl $(LAYOUT_SETTINGS),$(PNR_VERSION) $(PNR_THREADS))
@@ -167,7 +168,7 @@ $(FINAL_GDS): $(LAYOUT)/gds.sha256
 .PHONY: cts route-global route finish gds
 cts: $(LAYOUT)/cts.odb
 route-global: $(LAYOUT)/route_global.odb
-route: $(LAYOUT)/route_final.odb
+route: $(LAYOUT)/route_margin.odb
 finish: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
