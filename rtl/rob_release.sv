@@ -76,7 +76,10 @@ module rob_release
   logic [31:0]           forward_record_q;
 
   // walk queue
-  logic [SLOT_W-1:0]     queue_q [SLOTS];
+  // A packed array: each block of eight entries has a clock gate of its own,
+  // and a reader that takes an unpacked array for a memory can't map one
+  // whose rows are written on several clocks.
+  logic [SLOTS-1:0][SLOT_W-1:0] queue_q;
   logic [SLOT_W-1:0]     head_third_q;
   logic [SLOT_W-1:0]     queue_third;
   logic [SLOT_W-1:0]     tail_q;

@@ -51,9 +51,12 @@ module rob_slot_table
   input  logic [SLOT_W-1:0]  retire_slot
 );
 
-  logic [TAG_W-1:0]  tag_q [SLOTS];
-  logic [HASH_W-1:0] hash_q [SLOTS];
-  logic [SLOT_W-1:0] pred_q [SLOTS];
+  // Row contents, in packed arrays: each row is written on clocks of its own
+  // (below), and a reader that takes an unpacked array for a memory can't
+  // map one whose rows are written on several clocks.
+  logic [SLOTS-1:0][TAG_W-1:0]  tag_q;
+  logic [SLOTS-1:0][HASH_W-1:0] hash_q;
+  logic [SLOTS-1:0][SLOT_W-1:0] pred_q;
   logic [SLOTS-1:0]  pred_live_q;
   logic [SLOTS-1:0]  tail_q;
   logic [SLOTS-1:0]  linked_q;

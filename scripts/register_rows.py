@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Names the bits of packed register arrays in a synthesized netlist by row and bit.
+
+usage: register_rows.py NETLIST OUT ARRAY=ROWSxWIDTH [ARRAY=ROWSxWIDTH ..]
+
+ARRAY is the full path of a packed array of ROWS rows of WIDTH bits, such as
+u_core.u_slot_table.tag_q=188x16. Synthesis names each bit of a packed array by its
+place in the whole vector (tag_q[1000]); this script gives it its row and bit
+(tag_q[62][8]), in cell and net names alike, as the unpacked declaration of release
+1.2's first layout named them. The netlist is otherwise copied as it is.
+
+It fails, and writes nothing, where an array has no bit in the netlist, where a bit
+lies past ROWS x WIDTH, where the netlist names a bit of an array by row already, or
+where the array's bits are not all there: each array's registers must all have
+come through synthesis, or the names would no longer match the RTL.
+"""
+
+import re
+import sys
+
+
+def parse_array(text):
+    match = re.fullmatch(r"([A-Za-z0-9_.\[\]]+)=(\d+)x(\d+)", text)
+    if not match:
+        raise SystemExit(f"register_rows: cannot read '{text}', want ARRAY=ROWSxWIDTH")
+    return match.group(1), int(match.group(2)), int(match.group(3))
+
+
+def main(argv):
+    if len(argv) < 4:
+        raise SystemExit(__doc__.strip().splitlines()[2])
+    netlist, out, specs = argv[1], argv[2], [parse_array(a) for a in argv[3:]]
+    with open(netlist) as handle:
+        text = handle.read()
+
+    for path, rows, width in specs:
+        escaped = re.escape(path)
+        if re.search(escaped + r"\[\d+\]\[", text):
+            raise SystemExit(f"register_rows: {netlist} names bits of {path} by row already")
+        seen = set()
+
+        def by_row(match):
+            index = int(match.group(1))
+            if index >= rows * width:
+                raise SystemExit(
+                    f"register_rows: {path}[{index}] lies past {rows} rows of {width} bits"
+                )
+            seen.add(index)
+            return f"{path}[{index // width}][{index % width}]"
+
+        text = re.sub(escaped + r"\[(\d+)\](?!\[)", by_row, text)
+        if not seen:
+            raise SystemExit(f"register_rows: no bit of {path} in {netlist}")
+        if len(seen) != rows * width:
+            raise SystemExit(
+                f"register_rows: {len(seen)} of the {rows * width} bits of {path} are in {netlist}"
+            )
+        print(f"register_rows: {path}, {rows} rows of {width} bits, named by row and bit")
+
+    with open(out, "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    main(sys.argv)
