@@ -43,18 +43,20 @@ synth: $(SYNTH_NETLIST)
 
 # Packed register arrays whose rows have clocks of their own. Synthesis names their bits by place in
 # the whole vector; scripts/register_rows.py names them by row and bit, as the unpacked declarations of
-# release 1.2's RTL at 59a1957 did, so that the netlist of Routing run 20 and its layout stand.
+# release 1.2's RTL at 59a1957 did, so that the netlist of Routing run 20 and its layout stand. The
+# stages that guide the equivalence proofs are named so too.
 SYNTH_ROW_ARRAYS := u_core.u_slot_table.tag_q=188x16 u_core.u_slot_table.hash_q=188x24 \
 	u_core.u_slot_table.pred_q=188x8 u_core.u_release.queue_q=188x8
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) scripts/register_rows.py,$(SYNTH_VERSION) $(SYNTH_FLAVOURS) $(SYNTH_ROW_ARRAYS))
+	$(call content_stamp,$@,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) scripts/register_rows.py $(SYNTH_STAGE_SCRIPT),$(SYNTH_VERSION) $(SYNTH_FLAVOURS) $(SYNTH_ROW_ARRAYS))
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	@echo "synthesis of rob_top ($(SYNTH_FLAVOURS), $(SYNTH_THREADS) threads)"
 	@$(call synthesize,$(BUILD)/synth,$(FUNC_SDC),$(RTL)) > $(BUILD)/synth/synth.log 2>&1 \
 		|| { grep -E '^(ERROR|Warning: \[SDC)' $(BUILD)/synth/synth.log; exit 1; }
 	@python3 scripts/register_rows.py $@ $@.rows $(SYNTH_ROW_ARRAYS) | tee -a $(BUILD)/synth/synth.log
+	@$(call name_stage_rows,$(BUILD)/synth,$(SYNTH_ROW_ARRAYS)) | tee -a $(BUILD)/synth/synth.log
 	@mv $@.rows $@
 	@grep -E 'FLOW-040' $(BUILD)/synth/synth.log || true
 	@cat $(BUILD)/synth/cell_count.rpt

@@ -26,6 +26,35 @@ def parse_array(text):
     return match.group(1), int(match.group(2)), int(match.group(3))
 
 
+def name_rows(text, path, rows, width, separator=".", before=r"(?!\[)"):
+    """Returns the text with each bit PATH[N] named PATH[N // WIDTH][N % WIDTH], and the set of
+    the bits seen. SEPARATOR joins the levels of PATH as the text writes them, and BEFORE is the
+    pattern that must follow a bit's index."""
+    written = path.replace(".", separator)
+    escaped = re.escape(written)
+    seen = set()
+
+    def by_row(match):
+        index = int(match.group(1))
+        if index >= rows * width:
+            raise SystemExit(
+                f"register_rows: {written}[{index}] lies past {rows} rows of {width} bits"
+            )
+        seen.add(index)
+        return f"{written}[{index // width}][{index % width}]"
+
+    return re.sub(escaped + r"\[(\d+)\]" + before, by_row, text), seen
+
+
+def check_all(seen, path, rows, width, where):
+    if not seen:
+        raise SystemExit(f"register_rows: no bit of {path} in {where}")
+    if len(seen) != rows * width:
+        raise SystemExit(
+            f"register_rows: {len(seen)} of the {rows * width} bits of {path} are in {where}"
+        )
+
+
 def main(argv):
     if len(argv) < 4:
         raise SystemExit(__doc__.strip().splitlines()[2])
@@ -34,27 +63,10 @@ def main(argv):
         text = handle.read()
 
     for path, rows, width in specs:
-        escaped = re.escape(path)
-        if re.search(escaped + r"\[\d+\]\[", text):
+        if re.search(re.escape(path) + r"\[\d+\]\[", text):
             raise SystemExit(f"register_rows: {netlist} names bits of {path} by row already")
-        seen = set()
-
-        def by_row(match):
-            index = int(match.group(1))
-            if index >= rows * width:
-                raise SystemExit(
-                    f"register_rows: {path}[{index}] lies past {rows} rows of {width} bits"
-                )
-            seen.add(index)
-            return f"{path}[{index // width}][{index % width}]"
-
-        text = re.sub(escaped + r"\[(\d+)\](?!\[)", by_row, text)
-        if not seen:
-            raise SystemExit(f"register_rows: no bit of {path} in {netlist}")
-        if len(seen) != rows * width:
-            raise SystemExit(
-                f"register_rows: {len(seen)} of the {rows * width} bits of {path} are in {netlist}"
-            )
+        text, seen = name_rows(text, path, rows, width)
+        check_all(seen, path, rows, width, netlist)
         print(f"register_rows: {path}, {rows} rows of {width} bits, named by row and bit")
 
     with open(out, "w") as handle:
