@@ -9,35 +9,34 @@ leaving on its east edge, and the test pins are on the north edge. We hand
 over the GDS, the abstract, Liberty, the netlist, SPEF, the constraints of the
 ``func`` and ``shift`` modes and the pin-order file.
 
-This is release 1.1 of rob. It is release 1.0 (commit 7c0225e, Sign-off run
-4) with the read-only counter word ``SLOTS_PEAK`` at 0x19, taken into the
-released layout as an ECO (ECO run 4). The ECO added 484 cells in the
-north-west corner and moved none, so the outline, the macros, the pins, the
-grid and the clock trees are those of release 1.0, and the figures of
-Routing run 14 below hold for release 1.1 unless a paragraph says otherwise.
-The clock figures and most timing figures are the flow's own, on its
-extracted parasitics, and the slack, power and static drop of the sign-off
-runs are given where the notes name them. The parts of the power come from
-Sign-off run 2, on the layout of Routing run 4. Each figure names the run
-that it comes from.
-
-Release 1.2 gates the clocks of the slot rows, the walk queue and the counter
-holding register (598 clock gates) and is laid out anew, on release 1.1's
-die, macros and pins: its hand-off LEF equals release 1.1's to the byte
-(Pins run 1). Its layout is Routing run 20. Where this section's paragraphs
-give release 1.1's figures, release 1.2's are these:
+This is release 1.2 of rob, signed off by Sign-off run 10 on the layout of
+Routing run 22. Release 1.2 gates the clocks of the slot rows, the walk
+queue and the counter holding register (598 clock gates) and is laid out
+anew, on release 1.1's die, macros and pins: its hand-off LEF equals
+release 1.1's to the byte (Pins run 1). The paragraphs below were written
+for release 1.1, which was release 1.0 (commit 7c0225e, Sign-off run 4)
+with the read-only counter word ``SLOTS_PEAK`` added as an ECO (ECO run 4);
+their figures are release 1.0's Routing run 14 unless a paragraph says
+otherwise, and they have not yet been written again for release 1.2. The
+outline, the pins, the pin order and the macros' places are the
+same in both releases. Where a paragraph's figure differs, release 1.2's
+is this table's:
 
 ========================================== ===================================
 Figure, release 1.2                        Value (run)
 ========================================== ===================================
-setup at SS, func, flow's parasitics       -0.1 ps (Routing run 20)
-setup at SS, func, sign-off                -4.2 ps, one endpoint (Sign-off run 8)
-hold, worst, flow / sign-off               +10.3 ps at FF / +8.8 ps at FF
+setup at SS, func, flow's parasitics       +4.0 ps (Routing run 22)
+setup at SS, func, sign-off                +1.0 ps (Sign-off run 10)
+hold, worst, flow / sign-off               +10.3 ps at FF / +8.8 ps
 lclk at SS, insertion and spread           315.2 to 356.3 ps, 41.0 ps
-nclk at SS, insertion and spread           199.5 to 218.5 ps, 18.9 ps
-standard cells, hold cells                 15,989.8 um2; 9,787 (4.86%)
-power on the workload                      195.53 mW on Routing run 18
-                                           (Sign-off run 7)
+                                           (Routing run 22)
+nclk at SS, insertion and spread           199.6 to 218.4 ps, 18.9 ps
+                                           (Routing run 22)
+standard cells, hold cells                 15,993.2 um2; 9,787 (4.86%)
+                                           (Routing run 22)
+power on the workload                      195.64 mW (Sign-off run 10)
+IR drop, static                            2.52% VDD, 2.23% VSS
+                                           (Sign-off run 10)
 scan chains                                16 of 1,193 flops, 11 lockup
                                            latches
 spare cells                                520 in 40 groups (Spare cells)

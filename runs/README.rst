@@ -41,6 +41,10 @@ Routing run 21 ran commit c8afac5, a change of the scan stitching that is not in
 run 8 was stopped before its DRC, gate-level bench, mutants, timing audits and goals ended,
 so its row gives sign-off's slack and hold from the checks that had ended, and it wrote no
 row of ``signoff.csv``.
+Routing run 22 is Routing run 20's final route with the margin stage after it (record
+Routing run 22). Sign-off run 9 ran only the slack, electrical and rtl checks, and failed
+only on a pending row that nothing failed under any more; Sign-off run 10 is the whole
+sign-off of release 1.2, whose figures ``signoff.csv`` holds.
 
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
 Run              Commit  SLOTS      Stage reached           WNS (ps) TNS (ps) Hold (ps) Overflow DRC    Cell area (um2)
@@ -105,4 +109,7 @@ CI run 2         44ff804 188        CI, passed                                  
 Routing run 20   8c5dd0b 188        GDS                     -0.1     -0.1     +10.3     0        0      15,990
 Sign-off run 8   66df2ed 188        sign-off, stopped       -4.2     -4.2     +8.8               0      15,990
 Correlation 2    66df2ed 188        timing correlation      -0.1     -0.1     +10.3              0      15,990 (sign-off SPEF: -4.6)
+Routing run 22   0007bfb 188        GDS                     +4.0     0        +10.3     0        0      15,993
+Sign-off run 9   7e50f2f 188        slack, electrical, rtl  +1.0     0        +8.8               0      15,993
+Sign-off run 10  51d7e50 188        sign-off, PASS          +1.0     0        +8.8               0      15,993 (195.64 mW)
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
