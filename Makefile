@@ -44,25 +44,26 @@ synth: $(SYNTH_NETLIST)
 # Packed register arrays whose rows have clocks of their own. Synthesis names their bits by place in
 # the whole vector; scripts/register_rows.py names them by row and bit, as the unpacked declarations of
 # release 1.2's RTL at 59a1957 did, so that the netlist of Routing run 20 and its layout stand. The
-# stages that guide the equivalence proofs are named so too.
+# equivalence proofs name them back by place (--flat) in their copies of each netlist, since the
+# stages that guide them come from synthesis with those names.
 SYNTH_ROW_ARRAYS := u_core.u_slot_table.tag_q=188x16 u_core.u_slot_table.hash_q=188x24 \
 	u_core.u_slot_table.pred_q=188x8 u_core.u_release.queue_q=188x8
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) scripts/register_rows.py $(SYNTH_STAGE_SCRIPT),$(SYNTH_VERSION) $(SYNTH_FLAVOURS) $(SYNTH_ROW_ARRAYS))
+	$(call content_stamp,$@,$(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPT) scripts/register_rows.py,$(SYNTH_VERSION) $(SYNTH_FLAVOURS) $(SYNTH_ROW_ARRAYS))
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	@echo "synthesis of rob_top ($(SYNTH_FLAVOURS), $(SYNTH_THREADS) threads)"
 	@$(call synthesize,$(BUILD)/synth,$(FUNC_SDC),$(RTL)) > $(BUILD)/synth/synth.log 2>&1 \
 		|| { grep -E '^(ERROR|Warning: \[SDC)' $(BUILD)/synth/synth.log; exit 1; }
 	@python3 scripts/register_rows.py $@ $@.rows $(SYNTH_ROW_ARRAYS) | tee -a $(BUILD)/synth/synth.log
-	@$(call name_stage_rows,$(BUILD)/synth,$(SYNTH_ROW_ARRAYS)) | tee -a $(BUILD)/synth/synth.log
 	@mv $@.rows $@
 	@grep -E 'FLOW-040' $(BUILD)/synth/synth.log || true
 	@cat $(BUILD)/synth/cell_count.rpt
 
 # The renaming of packed rows fails on each bad case: a bit past the rows, missing bits, names by row
-# already, no bit at all and an unreadable array; the good case names a.q[3] as a.q[1][1].
+# already, no bit at all and an unreadable array, and so does the renaming back by place; the good
+# case names a.q[3] as a.q[1][1], and named back it is the case's netlist byte for byte.
 REGISTER_ROWS_CASE := tests/cases/register_rows/netlist.v
 .PHONY: register-rows-bad
 register-rows-bad:
@@ -76,6 +77,16 @@ register-rows-bad:
 	done
 	@if python3 scripts/register_rows.py $(BUILD)/register_rows/good.v $(BUILD)/register_rows/bad.v a.q=2x2; then \
 		echo "register rows: a netlist named by row passed"; exit 1; \
+	fi
+	@python3 scripts/register_rows.py --flat $(BUILD)/register_rows/good.v $(BUILD)/register_rows/flat.v a.q=2x2
+	@cmp $(BUILD)/register_rows/flat.v $(REGISTER_ROWS_CASE)
+	@for spec in a.q=2x1 b.q=2x2; do \
+		if python3 scripts/register_rows.py --flat $(BUILD)/register_rows/good.v $(BUILD)/register_rows/bad.v $$spec; then \
+			echo "register rows: the bad case --flat $$spec passed"; exit 1; \
+		fi; \
+	done
+	@if python3 scripts/register_rows.py --flat $(REGISTER_ROWS_CASE) $(BUILD)/register_rows/bad.v a.q=2x2; then \
+		echo "register rows: --flat on a netlist named by place passed"; exit 1; \
 	fi
 	@test ! -e $(BUILD)/register_rows/bad.v
 	@echo "register rows: every bad case failed and wrote nothing"
