@@ -45,9 +45,17 @@ endef
 
 .PHONY: equiv equiv-layout equiv-routed equiv-bad
 
+# $(call flat_rows,NETLIST,OUT) names the bits of the packed arrays by place (tag_q[1000]), as
+# gatesyn's stages, which guide every proof here, name them; the netlist names them by row and
+# bit (scripts/register_rows.py). The renaming is a one-to-one change of names alone: the synthesized
+# netlist named back is gatesyn's own output byte for byte. With the rows' names, the changed
+# gate of equiv-bad ended INCONCLUSIVE (no relation between the registers) instead of NOT-EQUIVALENT.
+flat_rows = python3 scripts/register_rows.py --flat $(1) $(2) $(SYNTH_ROW_ARRAYS) > /dev/null
+
 equiv: $(SYNTH_NETLIST)
 	@$(call write_reference,ref)
-	@$(call prove_netlist,synth,equiv/ref.v,synth/synth.v,,$(EQUIV_BUDGET))
+	@$(call flat_rows,$(SYNTH_NETLIST),$(EQUIV_DIR)/synth.v)
+	@$(call prove_netlist,synth,equiv/ref.v,equiv/synth.v,,$(EQUIV_BUDGET))
 
 # layout netlists
 # EQUIV_DB names the database: the placed one by default, the final one for equiv-routed. Tap and
@@ -66,6 +74,8 @@ equiv-layout: $(EQUIV_DB)
 	@python3 scripts/drop_instances.py --netlist $(EQUIV_DIR)/$(EQUIV_NAME).with_spares.v --pattern '^spare_[0-9]+_' \
 		--expect $$(cat $(LAYOUT)/reports/spare_cells.txt) --out $(EQUIV_DIR)/$(EQUIV_NAME).v
 	@! grep -q '^ *\(TAPCELL\|FILLER\)' $(EQUIV_DIR)/$(EQUIV_NAME).v || { echo "equiv: physical cells left in $(EQUIV_DIR)/$(EQUIV_NAME).v"; exit 1; }
+	@$(call flat_rows,$(EQUIV_DIR)/$(EQUIV_NAME).v,$(EQUIV_DIR)/$(EQUIV_NAME).flat.v)
+	@mv $(EQUIV_DIR)/$(EQUIV_NAME).flat.v $(EQUIV_DIR)/$(EQUIV_NAME).v
 	@$(call prove_netlist,$(EQUIV_NAME),equiv/ref.v,equiv/$(EQUIV_NAME).v,scan_en: 0$(comma) scan_mode: 0,$(EQUIV_BUDGET))
 
 # the final netlist of the flow, after routing and fill
@@ -77,13 +87,14 @@ equiv-routed: $(FINAL_DEF)
 # unequal (exit 1), and a missing netlist and a budget of 5 s must end in no pass.
 equiv-bad: $(SYNTH_NETLIST)
 	@$(call write_reference,ref)
-	@sed '0,/^\( *\)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /' $(SYNTH_NETLIST) > $(EQUIV_DIR)/bad_gate.v
-	@! cmp -s $(SYNTH_NETLIST) $(EQUIV_DIR)/bad_gate.v || { echo "equiv-bad: no AND2x2 to change"; exit 1; }
+	@$(call flat_rows,$(SYNTH_NETLIST),$(EQUIV_DIR)/synth.v)
+	@sed '0,/^\( *\)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /' $(EQUIV_DIR)/synth.v > $(EQUIV_DIR)/bad_gate.v
+	@! cmp -s $(EQUIV_DIR)/synth.v $(EQUIV_DIR)/bad_gate.v || { echo "equiv-bad: no AND2x2 to change"; exit 1; }
 	@status=0; $(call prove_netlist,bad_gate,equiv/ref.v,equiv/bad_gate.v,,$(EQUIV_BUDGET)) || status=$$?; \
 	[ $$status -eq 1 ] || { echo "equiv-bad: the changed gate ended in exit $$status, not 1"; exit 1; }
 	@rm -f $(EQUIV_DIR)/missing.v
 	@status=0; $(call prove_netlist,bad_missing,equiv/ref.v,equiv/missing.v,,$(EQUIV_BUDGET)) || status=$$?; \
 	[ $$status -ne 0 ] || { echo "equiv-bad: a missing netlist passed"; exit 1; }
-	@status=0; $(call prove_netlist,bad_budget,equiv/ref.v,synth/synth.v,,5) || status=$$?; \
+	@status=0; $(call prove_netlist,bad_budget,equiv/ref.v,equiv/synth.v,,5) || status=$$?; \
 	[ $$status -ne 0 ] || { echo "equiv-bad: a 5 s budget passed"; exit 1; }
 	@echo "equiv-bad: every bad input failed"

@@ -14,10 +14,6 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 # $(call synthesize,OUT_DIR,SDC,SOURCES)
 # The run record makes the exit code fail on an SDC command that fails, not only on an error.
 synthesize = $(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT) $(1) $(SYNTH_THREADS) $(2) $(SYNTH_FLAVOURS) $(3)
-# $(call name_stage_rows,OUT_DIR,ARRAYS) names the bits of packed arrays by row and bit in the inner
-# stages that guide the equivalence proofs, as scripts/register_rows.py names them in the netlist
-SYNTH_STAGE_SCRIPT := tools/stage_rows.py
-name_stage_rows = python3 $(SYNTH_STAGE_SCRIPT) $(1)/stages $(2)
 
 # place and route
 PNR := laypnr
