@@ -5,7 +5,8 @@
 // and echoes the request level back as the acknowledgement. Source and
 // target run the four-phase handshake without pause, so a new value lands
 // within one round trip and a copy lost to a target reset is replaced by
-// the next one. Only the source side and the target's valid bit are reset.
+// the next one. Only the source side and the target's valid bit are reset,
+// and neither register of the copy loads under a reset.
 module rob_cfg_copy #(
   parameter int WIDTH = 16
 ) (
@@ -29,7 +30,9 @@ module rob_cfg_copy #(
   // Source side
   // The source clock must be several times slower than the target clock:
   // a source reset can cut a request short, and the target must still have
-  // taken the holding register before the source can load it again.
+  // taken the holding register before the source can load it again, one
+  // source cycle later. The load does not look at the reset, which is
+  // asserted at any point of a cycle and would load part of the bits.
   always_ff @(posedge source_clk) begin
     if (source_reset)
       request <= 1'b0;
@@ -38,7 +41,7 @@ module rob_cfg_copy #(
   end
 
   always_ff @(posedge source_clk) begin
-    if (!source_reset && !request && !acknowledge_seen)
+    if (!request && !acknowledge_seen)
       holding <= source_data;
   end
 

@@ -191,6 +191,7 @@ module rob_core
     .lnk_status         (lnk_status),
     .lnk_data           (lnk_data),
     .owed               (owed),
+    .credit_new         (credit),
     .arrival_valid      (arrival_valid),
     .arrival_tag        (arrival_tag),
     .arrival_match      (arrival_match),

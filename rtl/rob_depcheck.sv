@@ -19,6 +19,7 @@ module rob_depcheck
   input  logic [STATUS_W-1:0]   lnk_status,
   input  logic [DATA_W-1:0]     lnk_data,
   input  logic [6:0]            owed,
+  input  logic                  credit_new,
 
   // tag lookup and predecessor read in the slot table
   output logic                  arrival_valid,
@@ -149,8 +150,10 @@ module rob_depcheck
   end
 
   // C2 credit check and tag match. The owed count still holds the responses
-  // in C3 and C4, so the link's own count is owed less those two.
-  assign credit_held = owed > (7'(c3_valid) + 7'(c4_valid));
+  // in C3 and C4, so the link's own count is owed less those two. It also
+  // holds the credit returned at the edge that sampled C2, which the link
+  // could not yet see, so that credit pays only for a later response.
+  assign credit_held = owed > (7'(c3_valid) + 7'(c4_valid) + 7'(credit_new));
   assign accept = c2_valid && credit_held;
   assign arrival_valid = accept;
   assign arrival_tag = c2_tag;

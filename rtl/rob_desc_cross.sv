@@ -3,9 +3,11 @@
 // Descriptors enter a two-entry intake register, so that noc_desc_ready can
 // come from a flop. The head is classified with the nclk copy of the class
 // map and moves into an 8-deep flop FIFO with Gray pointers once there is
-// room and, if it is ordered, a slot can be reserved for it. Reservations
-// are counted in nclk and returned from lclk through a Gray counter that
-// steps at most once per lclk cycle, so the lclk side queues its returns.
+// room, and an ordered head reserves a slot as it moves. Ready is high only
+// while a slot can be reserved for every descriptor held and one more, so no
+// accepted descriptor waits for a slot. Reservations are counted in nclk and
+// returned from lclk through a Gray counter that steps at most once per lclk
+// cycle, so the lclk side queues its returns.
 module rob_desc_cross
   import rob_pkg::*;
 #(
@@ -17,6 +19,7 @@ module rob_desc_cross
   input  logic                  nclk_flush,
   input  logic [CLASSES-1:0]    class_map,
   input  logic                  class_map_valid,
+  input  logic                  offer,
   input  logic                  accept,
   input  logic [TAG_W-1:0]      noc_tag,
   input  logic [CLASS_W-1:0]    noc_class,
@@ -40,8 +43,11 @@ module rob_desc_cross
 
   // Intake register
   logic [INTAKE_W-1:0]     intake [2];
+  logic                    accepted;
+  logic                    load;
   logic [1:0]              intake_count;
-  logic [1:0]              intake_count_next;
+  logic [1:0]              held;
+  logic [1:0]              held_next;
   logic [1:0]              write_index;
   logic [TAG_W-1:0]        head_tag;
   logic [CLASS_W-1:0]      head_class;
@@ -69,6 +75,9 @@ module rob_desc_cross
   logic [COUNT_W-1:0]      returned_count_seen;
   logic [COUNT_W-1:0]      outstanding;
   logic                    slot_free;
+  logic [COUNT_W:0]        claimed;
+  logic                    slot_room;
+  logic                    slot_room_after_load;
   logic [COUNT_W-1:0]      return_backlog;
   logic [COUNT_W-1:0]      returns_waiting;
   logic                    return_step;
@@ -92,34 +101,58 @@ module rob_desc_cross
   assign slot_free = outstanding < COUNT_W'(SLOTS);
 
   assign full = write_gray == {~read_gray_seen[DESC_PTR_W:DESC_PTR_W-1], read_gray_seen[DESC_PTR_W-2:0]};
-  assign push = intake_count != 2'd0 && class_map_valid && !full && (!head_ordered || slot_free);
+  assign push = held != 2'd0 && class_map_valid && !full && (!head_ordered || slot_free);
+
+  // Handshake
+  // nrst_n gates noc_desc_ready at once, at any point of a cycle, so only the
+  // accepted register takes the port's handshake, and the count follows it a
+  // cycle later. The entries load whenever ready and valid are high, since a
+  // load that the count does not take is overwritten.
+  always_ff @(posedge nclk) begin
+    if (nclk_flush)
+      accepted <= 1'b0;
+    else
+      accepted <= accept;
+  end
+
+  assign load = offer && intake_ready;
 
   // Intake
-  assign intake_count_next = intake_count + {1'b0, accept} - {1'b0, push};
-  assign write_index = intake_count - {1'b0, push};
+  assign held = intake_count + {1'b0, accepted};
+  assign write_index = held - {1'b0, push};
+  assign held_next = write_index + {1'b0, load};
 
   always_ff @(posedge nclk) begin
     if (nclk_flush)
       intake_count <= '0;
     else
-      intake_count <= intake_count_next;
+      intake_count <= write_index;
   end
 
   always_ff @(posedge nclk) begin
     if (push)
       intake[0] <= intake[1];
-    if (accept && write_index == 2'd0)
+    if (load && write_index == 2'd0)
       intake[0] <= {noc_hash, noc_class, noc_tag};
-    if (accept && write_index == 2'd1)
+    if (load && write_index == 2'd1)
       intake[1] <= {noc_hash, noc_class, noc_tag};
   end
+
+  // Slot room for the next descriptor
+  // Every descriptor held counts as ordered, since its class is known only
+  // at the head. A push only moves a count from held to reserved, and a
+  // return only lowers it, so the count after this edge is at most claimed
+  // plus the load.
+  assign claimed = {1'b0, outstanding} + (COUNT_W + 1)'(held);
+  assign slot_room = claimed < (COUNT_W + 1)'(SLOTS);
+  assign slot_room_after_load = claimed < (COUNT_W + 1)'(SLOTS - 1);
 
   // Ready stays low through the reset and until the class map copy is back
   always_ff @(posedge nclk) begin
     if (nclk_reset || nclk_flush)
       intake_ready <= 1'b0;
     else
-      intake_ready <= class_map_valid && intake_count_next != 2'd2;
+      intake_ready <= class_map_valid && held_next != 2'd2 && (load ? slot_room_after_load : slot_room);
   end
 
   // FIFO write
@@ -218,7 +251,9 @@ module rob_desc_cross
 
   // Checks
   a_reservations: assert property (@(posedge nclk) disable iff (nclk_flush || nclk_reset) outstanding <= COUNT_W'(SLOTS));
-  a_intake_room: assert property (@(posedge nclk) disable iff (nclk_flush || nclk_reset) !(accept && intake_count == 2'd2));
+  a_intake_room: assert property (@(posedge nclk) disable iff (nclk_flush || nclk_reset) !(load && write_index == 2'd2));
+  a_accept_loaded: assert property (@(posedge nclk) disable iff (nclk_flush || nclk_reset) !accept || load);
+  a_slot_ready: assert property (@(posedge nclk) disable iff (nclk_flush || nclk_reset) !(held != 2'd0 && class_map_valid && head_ordered && !slot_free));
   a_pop_valid: assert property (@(posedge lclk) disable iff (lclk_reset) !desc_pop || desc_valid);
 
 endmodule

@@ -7,7 +7,9 @@
 // decision reads registers only, so noc_rsp_ready never reaches the FIFO's
 // read clock gate; the third entry pays for the cycle that the decision
 // lags the take, and keeps noc_rsp_valid high at full rate. The head entry
-// drives the port and holds until taken.
+// drives the port and holds until taken. A take is seen through one register,
+// so the entries shift a cycle later and the port shows the second entry in
+// that cycle.
 module rob_out_queue
   import rob_pkg::*;
 (
@@ -31,20 +33,31 @@ module rob_out_queue
   logic                  read_pending;
   logic                  data_valid;
   logic                  data_move;
-  logic                  take;
+  logic                  taken;
   logic [1:0]            entries;
+  logic [1:0]            shown;
   logic [1:0]            write_index;
   logic [2:0]            claimed;
   logic [RSP_W-1:0]      entry [ENTRIES];
 
-  // Take and refill
+  // Take
+  // nrst_n gates the port at once, at any point of a cycle, so only this
+  // register takes the handshake. Every other register acts on it.
+  always_ff @(posedge clk) begin
+    if (flush)
+      taken <= 1'b0;
+    else
+      taken <= head_valid && head_ready && port_enable;
+  end
+
+  // Refill
   // With at most four claimed, a response in the read register always has
   // an entry or leaves it in the cycle that the next read lands.
-  assign take = head_valid && head_ready && port_enable;
-  assign claimed = {2'b0, read_pending} + {2'b0, data_valid} + {1'b0, entries};
+  assign shown = entries - 2'(taken);
+  assign claimed = {2'b0, read_pending} + {2'b0, data_valid} + {1'b0, shown};
   assign fifo_read = fifo_not_empty && claimed < 3'd4;
-  assign data_move = data_valid && (entries != 2'(ENTRIES) || take);
-  assign write_index = take ? entries - 2'd1 : entries;
+  assign data_move = data_valid && shown != 2'(ENTRIES);
+  assign write_index = shown;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -54,7 +67,7 @@ module rob_out_queue
     end else begin
       read_pending <= fifo_read;
       data_valid <= read_pending || (data_valid && !data_move);
-      entries <= entries - 2'(take) + 2'(data_move);
+      entries <= shown + 2'(data_move);
     end
   end
 
@@ -65,17 +78,17 @@ module rob_out_queue
     always_ff @(posedge clk) begin
       if (data_move && write_index == 2'(i))
         entry[i] <= fifo_data;
-      else if (take && i < ENTRIES - 1)
+      else if (taken && i < ENTRIES - 1)
         entry[i] <= entry[(i < ENTRIES - 1) ? i + 1 : i];
     end
   end
 
-  assign head_valid = entries != '0;
-  assign {head_status, head_tag, head_data} = entry[0];
+  assign head_valid = shown != '0;
+  assign {head_status, head_tag, head_data} = taken ? entry[1] : entry[0];
 
   // Checks
   a_read_register_free: assert property (@(posedge clk) disable iff (!port_enable) !read_pending || !data_valid || data_move);
   a_entries_bound: assert property (@(posedge clk) entries <= 2'(ENTRIES));
-  a_head_held: assert property (@(posedge clk) disable iff (!port_enable) !$past(head_valid && !take && !flush) || (head_valid && {head_status, head_tag, head_data} == $past({head_status, head_tag, head_data})));
+  a_head_held: assert property (@(posedge clk) disable iff (!port_enable) !$past(head_valid && !(head_ready && port_enable) && !flush) || (head_valid && {head_status, head_tag, head_data} == $past({head_status, head_tag, head_data})));
 
 endmodule

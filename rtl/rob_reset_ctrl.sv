@@ -5,7 +5,8 @@
 // nclk through a plain synchronizer, so the nclk side flushes only on its
 // own edges, and the request level comes back as the acknowledgement. The
 // lclk side stays in reset until both the request and the acknowledgement
-// have fallen again, which means the nclk flush is over.
+// have fallen again, which means the nclk flush is over. The counter
+// snapshot is cleared in rclk while both the ring and the link are in reset.
 module rob_reset_ctrl (
   input  logic lclk,
   input  logic nclk,
@@ -23,10 +24,16 @@ module rob_reset_ctrl (
   output logic nclk_flush,
 
   output logic rclk_reset,
-  output logic rclk_link_reset
+  output logic counter_clear
 );
 
-  logic flush_request;
+  localparam int LINK_HOLD = 16;
+
+  logic       flush_request;
+  logic [4:0] link_hold;
+  logic       link_state;
+  logic       rclk_link_reset;
+  logic       rclk_reset_seen;
 
   // Pin synchronizers
   rob_reset_sync u_lclk_reset_sync (
@@ -83,15 +90,39 @@ module rob_reset_ctrl (
     .q     (nclk_in_reset)
   );
 
-  // lclk reset seen in rclk, to clear the counter snapshot at power-up
-  // The request flop stands for the whole lclk reset because it is a single
-  // flop and outlasts an rclk period.
+  // Link reset held for rclk
+  // lrst_n may be shorter than an rclk period, so the level is held for 16
+  // lclk cycles after the link reset ends, two rclk periods at the stated
+  // clocks, and rclk samples it whole at two edges at least.
+  always_ff @(posedge lclk) begin
+    if (link_reset) begin
+      link_hold <= 5'(LINK_HOLD);
+      link_state <= 1'b1;
+    end else begin
+      if (link_hold != '0)
+        link_hold <= link_hold - 5'd1;
+      link_state <= link_hold != '0;
+    end
+  end
+
   rob_sync #(.WIDTH(1)) u_link_state_sync (
     .clk   (rclk),
     .reset (1'b0),
-    .d     (flush_request),
+    .d     (link_state),
     .q     (rclk_link_reset)
   );
+
+  // Counter snapshot clear, rclk
+  // The ring reset is asserted at any point of a cycle, so the clear takes
+  // it through a synchronizer and every bit of the snapshot sees one value.
+  rob_sync #(.WIDTH(1)) u_ring_reset_sync (
+    .clk   (rclk),
+    .reset (1'b0),
+    .d     (rclk_reset),
+    .q     (rclk_reset_seen)
+  );
+
+  assign counter_clear = rclk_reset_seen && rclk_link_reset;
 
   // A request is withdrawn only after it has been acknowledged, and the
   // acknowledgement only follows the request.

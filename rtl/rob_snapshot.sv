@@ -34,11 +34,12 @@ module rob_snapshot #(
 
   // A ring reset alone keeps the snapshot, so reads after it still return
   // values that the counters had. It is cleared only while the counters are
-  // in reset as well, as at power-up.
+  // in reset as well, as at power-up. The clear comes from registers, and a
+  // copy that is under way when the ring reset arrives still lands whole.
   always_ff @(posedge target_clk) begin
     if (target_clear)
       target_data <= '0;
-    else if (!target_reset && request && acknowledge_seen)
+    else if (request && acknowledge_seen)
       target_data <= holding;
   end
 

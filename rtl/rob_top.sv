@@ -73,7 +73,7 @@ module rob_top
   logic nclk_reset;
   logic nclk_flush;
   logic rclk_reset;
-  logic rclk_link_reset;
+  logic counter_clear;
   logic nclk_port_enable;
 
   // Registers and copies
@@ -138,7 +138,7 @@ module rob_top
     .nclk_reset      (nclk_reset),
     .nclk_flush      (nclk_flush),
     .rclk_reset      (rclk_reset),
-    .rclk_link_reset (rclk_link_reset)
+    .counter_clear   (counter_clear)
   );
 
   // Port handshakes
@@ -199,7 +199,7 @@ module rob_top
     .scan_en      (scan_en),
     .target_clk   (rclk_root),
     .target_reset (rclk_reset),
-    .target_clear (rclk_reset && rclk_link_reset),
+    .target_clear (counter_clear),
     .target_data  (counters_ring)
   );
 
@@ -210,6 +210,7 @@ module rob_top
     .nclk_flush      (nclk_flush),
     .class_map       (class_map),
     .class_map_valid (class_map_valid),
+    .offer           (noc_desc_valid),
     .accept          (noc_desc_valid && noc_desc_ready),
     .noc_tag         (noc_desc_tag),
     .noc_class       (noc_desc_class),

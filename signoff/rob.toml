@@ -97,8 +97,8 @@ reason = "in shift mode tclk clocks the same reset synchronizers, so each reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_ctrl.flush_request", "u_reset_ctrl.u_request_sync.q", "u_class_map_copy.request", "u_class_map_copy.acknowledge", "u_credit_limit_copy.request", "u_credit_limit_copy.acknowledge", "u_counter_snapshot.request", "u_counter_snapshot.acknowledge"]
-reason = "request and acknowledge levels of the four-phase handshakes (the lclk/nclk flush and the three register copies), each into a two-stage synchronizer"
+from = ["u_reset_ctrl.flush_request", "u_reset_ctrl.u_request_sync.q", "u_reset_ctrl.link_state", "u_class_map_copy.request", "u_class_map_copy.acknowledge", "u_credit_limit_copy.request", "u_credit_limit_copy.acknowledge", "u_counter_snapshot.request", "u_counter_snapshot.acknowledge"]
+reason = "request and acknowledge levels of the four-phase handshakes (the lclk/nclk flush and the three register copies), and the held link reset level that clears the counter snapshot, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
