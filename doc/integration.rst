@@ -421,16 +421,18 @@ Reset       Effect when asserted alone
             ``noc_desc_ready`` and ``noc_rsp_valid`` fall at an nclk edge, and
             the descriptor crossing, output FIFO and output queue are emptied.
             After the release the lclk side waits until the nclk side has
-            finished its flush (at most 12 cycles of the slower clock). Credits
-            return once the credit limit copy has arrived, within 40 rclk
-            cycles. Reads in flight lose their ordering and responses inside
+            finished its flush, within 12 lclk cycles of ``lrst_n`` rising.
+            Credits return once the credit limit copy has arrived, within 40
+            rclk cycles of the later of the ``lrst_n`` and ``rrst_n``
+            releases. Reads in flight lose their ordering and responses inside
             the block are not delivered. The class map copy is kept.
 ``nrst_n``  Shared with the NoC. ``noc_desc_ready`` and ``noc_rsp_valid`` fall
             at once. The lclk side returns no credit from at most 4 lclk
             cycles after the assertion until at most 4 lclk cycles after the
             release. Nothing in flight is lost, and a response offered but not
             taken is offered again. ``noc_desc_ready`` stays low until the
-            class map copy has been reloaded, within 40 rclk cycles. The NoC
+            class map copy has been reloaded, within 40 rclk cycles of the
+            later of the ``nrst_n`` and ``rrst_n`` releases. The NoC
             must not reuse the tag of a read in flight until its response has
             been delivered.
 ``rrst_n``  The ring node returns ``CLASS_MAP`` to 0xFFFF and ``CREDIT_LIMIT``

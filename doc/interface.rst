@@ -24,6 +24,14 @@ nrst_n     in    NoC-side reset, active low, shared with the NoC
 rrst_n     in    ring reset, active low
 ========== ===== =========================================================
 
+The block is specified and signed off at these frequencies only. Of the
+ratios between them, the register copies from the ring node need rclk slower
+than lclk and nclk. A ring reset can cut a copy's request one rclk cycle after
+it rose, and the ring side may then load the copy's holding register again no
+sooner than the third rclk edge after the rise, while lclk or nclk takes that
+register up to three of its own cycles and a setup time after the rise. At the
+stated clocks rclk is about eight times slower.
+
 Every reset may be asserted at any time without regard to any clock. Its
 release is synchronized inside the block. Each reset must stay asserted for at
 least four cycles of its own clock.
@@ -43,8 +51,9 @@ lnk_rsp_credit      out   one-cycle pulse returns one credit to the link
 
 There is no ready signal. The link may present a response only while it holds
 a credit, and every presented response uses one credit. Each cycle with
-``lnk_rsp_credit`` high gives the link one credit. After ``lrst_n`` the link
-holds no credits.
+``lnk_rsp_credit`` high gives the link one credit. A credit can pay for a
+response presented in the cycle in which ``lnk_rsp_credit`` is high or in any
+later cycle. After ``lrst_n`` the link holds no credits.
 
 Descriptors (nclk, from the NoC)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,11 +111,11 @@ data                32    write data, or read data once ``done`` is set
 Every message takes exactly one rclk cycle from ``ring_in_`` to ``ring_out_``
 (the output is registered). A valid message with ``done`` low and ``hop`` 0 is
 for this node. The node performs it and forwards it with ``done`` set. For a
-read, ``data`` then holds the register's value; for a write it holds the
-written value. Any other valid message is forwarded with ``hop`` decremented
-when ``done`` is low and unchanged when ``done`` is high. A cycle without a
-valid message is forwarded as an idle cycle, and the other fields of an idle
-cycle are zero at ``ring_out_``.
+read, ``data`` then holds the register's value. For a write it holds the data
+that the message carried, whatever the register keeps. Any other valid message
+is forwarded with ``hop`` decremented when ``done`` is low and unchanged when
+``done`` is high. A cycle without a valid message is forwarded as an idle
+cycle, and the other fields of an idle cycle are zero at ``ring_out_``.
 
 Test
 ~~~~
@@ -168,7 +177,8 @@ Address Name           Type  Reset   Description
                                      31:16 read 0
 0x01    CREDIT_LIMIT   RW    48      credits the link may hold, bits 5:0;
                                      a write of 0 gives 1, and values above
-                                     63 are not possible (bits 31:6 ignored)
+                                     63 are not possible (bits 31:6 ignored
+                                     and read 0)
 0x10    DESC_ORDERED   RO    0       ordered descriptors that got a slot
 0x11    DESC_UNORDERED RO    0       unordered descriptors
 0x12    DUP_TAG        RO    0       ordered descriptors dropped for a
@@ -195,11 +205,11 @@ snapshots, but the peak falls only at ``lrst_n``, so a read of
 unless ``lrst_n`` came between their snapshots. It never exceeds
 ``SLOTS`` (188). In release 1.0, address 0x19 is unlisted and reads 0.
 
-A write to ``CLASS_MAP`` applies to descriptors accepted after the new map has
-reached the NoC side, which takes at most 40 rclk cycles. A write to
-``CREDIT_LIMIT`` applies in lclk within the same time. Lowering the limit below
-the credits that the link holds returns no credit until the link holds fewer
-than the new limit.
+A write to ``CLASS_MAP`` reaches the NoC side within 40 rclk cycles of being
+performed at the ring node, and Classification below says which descriptors
+it applies to. A write to ``CREDIT_LIMIT`` applies in lclk within the same
+time. Lowering the limit below the credits that the link holds returns no
+credit until the link holds fewer than the new limit.
 
 The credit limit never exceeds 63, so that at least one of the 64 output FIFO
 entries can always be taken by a release (a limit of 64 could leave a waiting
@@ -212,9 +222,15 @@ Classification
 ~~~~~~~~~~~~~~
 
 A descriptor is ordered when ``CLASS_MAP`` bit ``noc_desc_class`` is set at the
-time the descriptor is classified. An ordered descriptor takes a slot. An
-unordered descriptor is only counted. Two ordered reads are on the same line
-when their hashes are equal, so a hash collision only adds a false dependency.
+time the descriptor is classified. A descriptor accepted before a
+``CLASS_MAP`` write is performed at the ring node uses the old map, one
+accepted after the new map has reached the NoC side uses the new one, and one
+accepted in between may use either. The exception is a descriptor that still
+waits for room in the crossing when ``nrst_n`` is asserted. It is classified
+with the map copied after that reset.
+An ordered descriptor takes a slot. An unordered descriptor is only counted.
+Two ordered reads are on the same line when their hashes are equal, so a hash
+collision only adds a false dependency.
 
 Delivery rule
 ~~~~~~~~~~~~~
@@ -228,7 +244,8 @@ where a reset below discards it. The order at ``noc_rsp_`` follows these rules:
 * Every other pair of responses may be delivered in either order.
 
 The rule holds for a response that arrives at ``lnk_rsp_`` at least 32 lclk
-cycles after its descriptor was accepted, and the link must keep to it. A
+periods (20.48 ns) after the nclk edge at which its descriptor was accepted,
+and the link must keep to it. A
 response that arrives earlier, or whose tag matches no slot, is treated as
 unordered. Note that a response that comes before its descriptor has taken a
 slot leaves that slot pending until ``lrst_n``, so the reads behind it on its
@@ -282,7 +299,10 @@ is unordered. The
 only gaps are a release that meets a buffer write in its bank, a release that
 meets a bypass, and a release that waits for a free FIFO entry. A bypassed
 response is written into the output FIFO 5 lclk cycles after it is presented,
-and always within 6.
+and always within 6. With the FIFO and the output queue empty, it is offered
+at ``noc_rsp_`` from the fifth or sixth nclk edge after that write, at most
+5 lclk and 6 nclk periods (6.95 ns) after the lclk edge at which the port
+register takes it.
 
 A release and a bypass cannot share the FIFO write, so under full load a
 release needs the cycle of a response that waits or an empty cycle on the link.
@@ -331,9 +351,10 @@ synchronizer: within 4 nclk cycles ``noc_desc_ready`` and ``noc_rsp_valid`` go
 low at an nclk edge, and the descriptor crossing, output FIFO and output queue
 are emptied. A descriptor accepted in those cycles is lost. After ``lrst_n``
 is released, the lclk side stays in reset until the nclk side has finished its
-flush (at most 12 cycles of the slower clock), so both sides restart together.
-Then ``noc_desc_ready`` rises, and credits are returned from the first cycle
-after the credit limit copy has arrived (at most 40 rclk cycles). Reads that
+flush, at most 12 lclk cycles after ``lrst_n`` rises, so both sides restart
+together. Then ``noc_desc_ready`` rises, and credits are returned from the
+first cycle after the credit limit copy has arrived, at most 40 rclk cycles
+after the later of the ``lrst_n`` and ``rrst_n`` releases. Reads that
 were in flight lose their ordering, and responses that were inside the block
 are not delivered. The class map copy is kept.
 
@@ -346,12 +367,12 @@ returns no credit from at most 4 lclk cycles after the assertion until at most
 4 lclk cycles after the release. Nothing in flight is lost: descriptors in the
 crossing, slots, buffered responses, the output FIFO and the output queue are
 kept. A response that was offered but not taken when the reset arrived is
-offered again after it. After the release ``noc_rsp_valid`` resumes with the
-oldest response not yet delivered, in the first nclk cycle after the release
-synchronizer has released. ``noc_desc_ready`` stays low until the class map
-copy has been reloaded from the ring node, at most 40 rclk cycles. The NoC
-must not reuse the tag of a read in flight until its response has been
-delivered.
+offered again after it. When a response is waiting, ``noc_rsp_valid`` is high
+again from the second nclk edge after ``nrst_n`` rises, with the oldest
+response not yet delivered. ``noc_desc_ready`` stays low until the class map
+copy has been reloaded from the ring node, at most 40 rclk cycles after the
+later of the ``nrst_n`` and ``rrst_n`` releases. The NoC must not reuse the
+tag of a read in flight until its response has been delivered.
 
 ``rrst_n`` alone
 ~~~~~~~~~~~~~~~~
