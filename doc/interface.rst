@@ -168,7 +168,11 @@ Registers
 Registers are reached over the ring. Unlisted addresses read as 0 and ignore
 writes. Counters count in lclk, wrap at 2^32 and are read from a snapshot that
 the block refreshes without software action, at most 2 us old at the stated
-clocks. A snapshot is taken of all counters at one lclk edge.
+clocks. A snapshot is taken of all counters at one lclk edge. When ``lrst_n``
+is asserted while ``rrst_n`` is low, as at power-up, the snapshot is cleared,
+so every counter reads 0 from the first message that the ring node performs.
+This needs ``rrst_n`` to stay low for at least 4 rclk cycles after ``lrst_n``
+falls.
 
 ======= ============== ===== ======= ======================================
 Address Name           Type  Reset   Description
@@ -247,8 +251,10 @@ The rule holds for a response that arrives at ``lnk_rsp_`` at least 32 lclk
 periods (20.48 ns) after the nclk edge at which its descriptor was accepted,
 and the link must keep to it. A
 response that arrives earlier, or whose tag matches no slot, is treated as
-unordered. Note that a response that comes before its descriptor has taken a
-slot leaves that slot pending until ``lrst_n``, so the reads behind it on its
+unordered. The block takes a descriptor only when a slot can be reserved for
+it, so a response that keeps the rule always finds its read's slot. Note that
+a response that arrives earlier can come before its descriptor has taken the
+slot, which then stays pending until ``lrst_n``, so the reads behind it on its
 line wait until then.
 
 Where requests meet
@@ -276,16 +282,21 @@ Bypass and release in one cycle             the bypass writes the FIFO first,
                                             the release waits a cycle
 Buffer write and release read in one bank   the release waits a cycle (counted
                                             in BANK_STALL)
-Slots exhausted                             an ordered descriptor at the port
-                                            waits (ready low); unordered
-                                            descriptors are accepted while none
-                                            waits ahead of them
+Slots exhausted                             no descriptor of any class is
+                                            taken (ready low) until a slot is
+                                            freed; see below
 Class map written while descriptors are     descriptors classified before the
 in flight                                   copy lands use the old map
 =========================================== =====================================
 
-The descriptor port is one in-order channel, so an ordered descriptor that
-waits for a slot also holds back the descriptors behind it.
+``noc_desc_ready`` cannot depend on the descriptor offered, so the block
+counts every descriptor that it has taken and not yet classified as one that
+may need a slot. Ready is high only while a slot can be reserved for each of
+them and for one more. With f slots free, at most f descriptors are taken
+before the next slot is reserved or freed, and with every slot reserved none
+is taken. Unordered descriptors are taken at full rate while at least three
+slots are free, and more slowly below that. A descriptor that has been taken
+never waits for a slot.
 
 Throughput
 ~~~~~~~~~~
@@ -367,7 +378,13 @@ returns no credit from at most 4 lclk cycles after the assertion until at most
 4 lclk cycles after the release. Nothing in flight is lost: descriptors in the
 crossing, slots, buffered responses, the output FIFO and the output queue are
 kept. A response that was offered but not taken when the reset arrived is
-offered again after it. When a response is waiting, ``noc_rsp_valid`` is high
+offered again after it. The block takes each NoC handshake into one register,
+so a transfer at the nclk edge where ``nrst_n`` arrives either completes for
+the whole block or is not made at all. It completes exactly when
+``noc_desc_valid`` and ``noc_desc_ready`` (or ``noc_rsp_valid`` and
+``noc_rsp_ready``) are high at that edge, and if ``nrst_n`` falls inside that
+register's setup and hold window, either outcome can occur. A descriptor that
+was not taken is not seen by the block. When a response is waiting, ``noc_rsp_valid`` is high
 again from the second nclk edge after ``nrst_n`` rises, with the oldest
 response not yet delivered. ``noc_desc_ready`` stays low until the class map
 copy has been reloaded from the ring node, at most 40 rclk cycles after the

@@ -225,12 +225,29 @@ Descriptor crossing
 
 The nclk side takes a descriptor into a two-entry intake register, so that
 ``noc_desc_ready`` comes from a register. The class map copy classifies the
-head entry. The head moves into the 8-deep flop FIFO when the FIFO has room
-and, for an ordered descriptor, a slot can be reserved. The nclk side counts
-the ordered descriptors it has pushed, and the lclk side counts returned
+head entry. The head moves into the 8-deep flop FIFO when the FIFO has room,
+and an ordered head reserves a slot as it moves. The nclk side counts the
+ordered descriptors it has pushed, and the lclk side counts returned
 reservations (freed slots and dropped duplicates) in a Gray counter that
-crosses to nclk. A slot can be reserved while the difference is below
-``SLOTS``.
+crosses to nclk. The difference is the number of slots reserved.
+
+Ready must not wait for a slot after the handshake, because the link counts
+its 32 cycles from the handshake and a response that finds no slot is
+unordered. A descriptor's class is known only at the head, so every
+descriptor in the intake counts as one that may need a slot. Ready for the
+next cycle is set when the slots reserved, the descriptors held and the one
+taken at this edge leave a slot for one more. The one taken at this edge is
+not known yet (see below), so the decision takes both cases and selects by
+``noc_desc_valid`` and ready. For example, with 186 slots reserved, one
+descriptor held and another taken at this edge, ready falls, and it rises
+again once one of the two has moved and turned out to be unordered.
+
+``nrst_n`` gates ``noc_desc_ready`` at once, at any point of a cycle, so a
+register that decided from the gated handshake could see the reset where its
+neighbour did not. Only one register (``accepted``) takes the handshake. The
+intake's count adds it a cycle later, and the entries load whenever valid and
+the registered ready are high, since an entry that the count does not take is
+overwritten.
 
 Response FIFO and output queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,9 +258,14 @@ stages each way. The nclk side reads into a three-entry output queue, so that
 ``noc_rsp_valid`` can stay high at full rate despite the read latency. The
 queue reads the FIFO while fewer than four responses are claimed (in the
 macros' read, the read register and its entries) at the start of a cycle, so
-the read decision and the FIFO's read clock gate take registers only and
-``noc_rsp_ready`` reaches no further than the queue's own entries. The third
-entry covers the cycle by which that decision lags a take.
+the read decision and the FIFO's read clock gate take registers only. The
+third entry covers the cycle by which that decision lags a take.
+
+For the same reason as at the intake, one register (``taken``) takes the
+handshake at ``noc_rsp_``, and ``noc_rsp_ready`` reaches nothing else. The
+entries shift a cycle after the take, and in that cycle the port shows the
+second entry. The count of entries shown is the stored count less
+``taken``.
 
 Resets and the flush
 ~~~~~~~~~~~~~~~~~~~~
@@ -266,7 +288,16 @@ and its valid bit. It flushes nothing. Its synchronized level also reaches
 lclk, which returns no credit while it is high.
 
 ``rrst_n`` resets the ring node. The copies in lclk and nclk keep their values
-until the next copy lands.
+until the next copy lands. No register of a copy loads under the ring reset,
+which arrives at any point of a cycle and could load part of the bits.
+
+The counter snapshot is cleared in rclk while both the ring and the link are
+in reset. The ring reset reaches that clear through a second synchronizer.
+The link reset reaches it as a level that the lclk side holds for 16 lclk
+cycles after the link reset ends, two rclk periods, because ``lrst_n`` may be
+shorter than one rclk period. We hold it for a fixed time rather than until
+rclk acknowledges it, because an acknowledgement synchronizer starts from an
+unknown value at power-up and could end the level before rclk has seen it.
 
 Ring node and register copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
