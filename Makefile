@@ -16,6 +16,7 @@ SIGNOFF_JOBS := 4
 # The file list comes from design.json. The macro models serve simulation only; synthesis takes the
 # macros from their Liberty.
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL := $(filter-out rtl/macros/%,$(DESIGN_FILES))
 FUNC_SDC := constraints/rob_func.sdc
 SHIFT_SDC := constraints/rob_shift.sdc

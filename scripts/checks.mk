@@ -153,3 +153,25 @@ checks-bad:
 	$(call expect_failure,vt-share,python3 scripts/vt_share.py --netlist $(SKEWED)/skewed_block.v)
 	$(call expect_failure,floorplan-figures,$(floorplan_figures) --def $(SKEWED)/skewed_block.def \
 		--netlist $(SKEWED)/skewed_block.v)
+
+# reset decisions, on the RTL without synthesis
+# Every link reset brings both flushes, so a flop that a flush clears counts as cleared by link_reset.
+reset_decisions = python3 scripts/reset_decisions.py --out $(CHECKS_DIR)/$(1) --threads $(CHECK_THREADS)
+LINK_RESET_FLUSHES := link_reset=lclk_flush,nclk_flush
+RESET_DECISION_CASE := $(CHECK_CASES)/reset_decisions/reset_decision.sv
+
+.PHONY: reset-decisions reset-decisions-bad
+reset-decisions:
+	$(call run_check,reset-decisions,$(call reset_decisions,reset_decisions) --top $(DESIGN_TOP) \
+		$(addprefix --macro-model ,$(MACRO_MODELS)) --flushed-by $(LINK_RESET_FLUSHES) $(DESIGN_FILES))
+
+# The case's flag is set under its reset synchronizer's output and must be the only register
+# reported; its ready, which the reset clears, must pass.
+reset-decisions-bad:
+	$(call expect_failure,reset-decisions,$(call reset_decisions,reset_decisions_bad) --top reset_decision \
+		$(RESET_DECISION_CASE))
+	@grep -q '^FAIL reset-decisions: full (1 bit) takes reset at enable' $(CHECKS_DIR)/reset-decisions-bad.log \
+		|| { echo "FAIL reset-decisions: the bad case's flag was not reported"; exit 1; }
+	@if grep '^FAIL reset-decisions: ' $(CHECKS_DIR)/reset-decisions-bad.log | grep -vq ': \(full\|1 register\) '; then \
+		echo "FAIL reset-decisions: the bad case reported a register that its reset clears"; exit 1; \
+	fi
