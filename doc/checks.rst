@@ -188,3 +188,27 @@ it on a LEF 8 um short, an output turned into an input, two pins swapped in
 the pin order, a fast shift model with the slow delays, a functional model
 that is the shift model renamed and a functional model with a setup arc from
 ``scan_in[0]`` to lclk.
+
+Reset decisions
+---------------
+
+Each reset synchronizer asserts its output at once, so a flop that takes the
+output at its D or enable input can see the assertion inside its setup and
+hold window, and the flops of one decision (a take, an accept, a load and its
+count) can each settle on their own side of it. ``make reset-decisions``
+reads the RTL from ``design.json``'s file list, without synthesis, and finds
+every flop whose D, enable or clock gate enable is reached through
+combinational logic from a flop that is set or cleared asynchronously. Each
+of them must be cleared by that reset: with the reset asserted and every
+other signal unknown, its next state, evaluated in three values, must be a
+constant. A flop that ``lclk_flush`` or ``nclk_flush`` clears also counts for
+``link_reset``, because every link reset brings both flushes. Arrays outside
+the macro models count as flops, and no reset may reach a macro's write port.
+Ports such as ``noc_rsp_valid`` may take the reset directly. The check lists
+each register that fails, with its reset and input, in about 15 seconds, and
+fails on a file it cannot elaborate, an unknown cell type or a combinational
+loop. Three-valued evaluation does not see two paths of one signal cancel, so
+``reset & a | reset & !a`` is reported although it clears the flop.
+``make reset-decisions-bad`` runs it on ``tests/cases/reset_decisions/``, a
+flag set under a synchronizer's output beside a ready that the reset clears,
+and expects the flag alone to be reported.
