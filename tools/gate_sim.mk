@@ -7,3 +7,7 @@ simulate_gates = $(SIM) sim -nospecify -f $(1) --top $(2) --seed 1 --threads $(S
 # model in DIR/model, with its activity traced as SAIF and the harness as its main
 build_bench_model = $(SIM) verilate --cc --exe $(2) --build -j $(SIM_THREADS) --timing --trace-saif \
 	--trace-underscore -Wno-fatal -Wno-lint -Wno-style --top-module rob_tb --Mdir $(1)/model -o rob_tb -f $(1)/files.f
+
+# $(call simulate_rtl_reset,FILE_LIST,TOP): the RTL in four states, without its assertions, which
+# fail on the unknown state that the registers hold before the resets reach them
+simulate_rtl_reset = $(SIM) sim --no-assert -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS)
