@@ -22,6 +22,9 @@ Target                       Measures                                 Limit
 ``xprop``                    control outputs after reset, from        none unknown
                              unknown registers, on the synthesized
                              netlist and on the layout's
+``xprop-powerup``            the same after power-up with the         none unknown, both reads 0
+                             shortest ``lrst_n``, and two counter
+                             reads, also on the RTL
 ``hold-tt``                  worst hold slack at TT, both modes       0 ps
 ``hold-fix``                 hold-fixing cell area over the           under 7%
                              standard-cell area, and the worst hold
@@ -90,6 +93,15 @@ enables with the right pessimism. The check runs on the synthesized netlist,
 where ``scan_out`` is still tied low, and on the layout's, where each
 ``scan_out`` bit follows the last flop of its chain.
 
+The power-up check (``xprop-powerup``, the same testbench with ``+powerup``)
+holds ``rrst_n`` and ``nrst_n`` low for 12 rclk cycles and ``lrst_n`` for
+only its minimum of 4 lclk cycles inside them, falling 0.2 ns after an rclk
+edge, and reads ``SLOTS_IN_USE`` over the ring in the first cycle that the
+ring node performs (the second after ``rrst_n`` rises) and again nine cycles
+later. Both reads must come back performed with 0, on the synthesized
+netlist, the layout's and the RTL (``xprop-powerup-synth``, ``-layout`` and
+``-rtl``).
+
 Hold and clock trees
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -146,8 +158,9 @@ Case                            Faults                                     Fails
 =============================== ========================================== =====================
 ``bad_rob_top/``                the second flop of chain 6 has its scan    ``scan-shift``
                                 enable tied low                            (chain 6)
-``bad_rob_top/``                ``noc_rsp_valid`` comes from a register    ``xprop``
-                                without reset
+``bad_rob_top/``                ``noc_rsp_valid`` comes from a register    ``xprop``,
+                                without reset, and the ring returns        ``xprop-powerup``
+                                nothing
 ``skewed_block/``               the lclk capture flop is clocked through   ``hold-tt``,
                                 eight buffers                              ``clock-tree``
 ``skewed_block/``               three hold buffers in a block of fifteen   ``hold-fix``

@@ -2,7 +2,7 @@
 
 include tools/gate_sim.mk
 
-CHECKS := scan-shift xprop hold-tt hold-fix vt-share clock-tree floorplan-figures
+CHECKS := scan-shift xprop xprop-powerup hold-tt hold-fix vt-share clock-tree floorplan-figures
 CHECKS_DIR := $(BUILD)/checks
 CHECK_TIME_LIMIT := 20m
 CHECK_THREADS := 4
@@ -16,8 +16,9 @@ CHECK_SPEF ?= $(if $(filter %/final.odb,$(CHECK_DB)),$(wildcard $(LAYOUT)/final.
 SCAN_CHAIN_REPORT := $(LAYOUT)/reports/scan_chains.rpt
 MACRO_MODELS := $(filter rtl/macros/%,$(DESIGN_FILES))
 
-$(CHECKS) checks-bad layout-views xprop-synth xprop-layout: PNR_THREADS := $(CHECK_THREADS)
-$(CHECKS) checks-bad layout-views xprop-synth xprop-layout: SIM_THREADS := $(CHECK_THREADS)
+XPROP_RUNS := xprop-synth xprop-layout xprop-powerup-synth xprop-powerup-layout xprop-powerup-rtl
+$(CHECKS) checks-bad layout-views $(XPROP_RUNS): PNR_THREADS := $(CHECK_THREADS)
+$(CHECKS) checks-bad layout-views $(XPROP_RUNS): SIM_THREADS := $(CHECK_THREADS)
 
 # $(call run_check,NAME,COMMAND) runs one check under the time limit, with its log in the checks
 # folder. It passes only when the command exits 0 and prints a PASS line and no FAIL line.
@@ -104,6 +105,37 @@ xprop-synth:
 xprop-layout:
 	$(call run_check,xprop-layout,$(call xprop,$(CHECKS_DIR)/xprop_layout) --netlist $(CHECK_VIEWS).v)
 
+# power-up with lrst_n at its shortest, and a counter read in the first cycle that the ring performs,
+# on the synthesized netlist, the layout's and the RTL
+# $(call xprop_powerup,OUT_DIR,SIMULATE)
+xprop_powerup = python3 scripts/xprop.py --name xprop-powerup --reads 2 --testbench tests/xprop/xprop_tb.sv \
+	--out $(1) --simulate '$(2) +powerup'
+xprop_powerup_gates = $(call xprop_powerup,$(1),$(call simulate_gates,$(1)/files.f,xprop_tb)) \
+	--platform-dir $(PLATFORM_DIR) --models $(MACRO_MODELS)
+
+xprop-powerup: layout-views
+	@status=0; \
+	for run in xprop-powerup-synth xprop-powerup-layout xprop-powerup-rtl; do \
+		$(MAKE) -s --no-print-directory $$run || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: xprop-powerup-synth xprop-powerup-layout xprop-powerup-rtl
+xprop-powerup-synth:
+	$(call run_check,xprop-powerup-synth,$(call xprop_powerup_gates,$(CHECKS_DIR)/xprop_powerup_synth) \
+		--netlist $(SYNTH_NETLIST))
+
+xprop-powerup-layout:
+	$(call run_check,xprop-powerup-layout,$(call xprop_powerup_gates,$(CHECKS_DIR)/xprop_powerup_layout) \
+		--netlist $(CHECK_VIEWS).v)
+
+# The RTL instantiates the clock gate cell, whose model comes from our own cell models.
+XPROP_POWERUP_RTL := $(CHECKS_DIR)/xprop_powerup_rtl
+
+xprop-powerup-rtl:
+	$(call run_check,xprop-powerup-rtl,$(call xprop_powerup,$(XPROP_POWERUP_RTL),$(call simulate_rtl_reset,$(XPROP_POWERUP_RTL)/files.f,xprop_tb)) \
+		--models $(CHECK_CASES)/asap7_sequential.v $(MACRO_MODELS) --rtl $(RTL))
+
 # hold at TT, both modes
 hold-tt:
 	$(call run_check,hold-tt,$(call timing_env,$(CHECK_DB),$(CHECK_SPEF),$(FUNC_SDC),$(SHIFT_SDC)) \
@@ -146,6 +178,8 @@ checks-bad:
 	$(call expect_failure,scan-shift,$(call scan_shift,$(CHECKS_DIR)/scan_shift_bad) \
 		--netlist $(CHECK_CASES)/bad_rob_top/rob_top.v --chains $(CHECK_CASES)/bad_rob_top/scan_chains.rpt)
 	$(call expect_failure,xprop,$(call xprop,$(CHECKS_DIR)/xprop_bad) --netlist $(CHECK_CASES)/bad_rob_top/rob_top.v)
+	$(call expect_failure,xprop-powerup,$(call xprop_powerup_gates,$(CHECKS_DIR)/xprop_powerup_bad) \
+		--netlist $(CHECK_CASES)/bad_rob_top/rob_top.v)
 	$(call expect_failure,hold-tt,$(skewed_timing) CHECK_CORNER=TT CHECK_VERDICT=hold-tt \
 		$(call place_and_route,scripts/hold_slack.tcl))
 	$(call expect_failure,hold-fix,$(skewed_timing) $(hold_fix))
