@@ -448,10 +448,14 @@ When the resets overlap, as at power-up, each has the effect it has alone.
 The register copies are sent from the ring node, which sends nothing while
 ``rrst_n`` is asserted, so the block takes descriptors and returns credits
 within 40 rclk cycles (200 ns) of the last release, once the flush has
-finished. The four-state check holds all three resets low together for
-8 rclk cycles from unknown registers and finds no control output unknown in
-the 60 rclk cycles after the release, on the synthesized netlist and on the
-netlist of Routing run 14 (``make checks``). The testbench asserts each
+finished. The counters read 0 from the first ring access after power-up when
+``rrst_n`` stays low for at least 4 rclk cycles after ``lrst_n`` falls,
+however short ``lrst_n`` is. The four-state check holds all three resets low
+together for 8 rclk cycles from unknown registers and finds no control output
+unknown in the 60 rclk cycles after the release, on the synthesized netlist
+and on the netlist of Routing run 14 (``make checks``). Its power-up case
+holds ``lrst_n`` low for only 4 lclk cycles inside the other two resets and
+reads ``SLOTS_IN_USE`` in the first rclk cycle that the ring node performs. The testbench asserts each
 reset alone in mid-traffic, with an access in the first cycles after it.
 
 Scan
