@@ -14,8 +14,45 @@ global_route -congestion_report_file $report_dir/congestion_first.rpt -allow_con
 estimate_parasitics -global_routing
 report_stage route_global_first
 
+# late reads of the memory macros
+# The far buffer bank's reads to the output stage cross the block, and on the first global route
+# of release 1.3 they ended 270 ps short at SS on M2 to M4 (Routing run 23). The repair then
+# spent its first steps on them and stopped at -216 ps. Every net that a macro output drives on a
+# path that misses setup at SS gets M5 to M7 now, as the repair stage gives them after detailed
+# routing, so the repair sees the wires that those nets will have.
+set block [ord::get_db_block]
+set long_macro_nets {}
+foreach path [find_timing_paths -scenes func_slow -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $setup_margin] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set name [get_full_name [get_nets -of_objects $pin]]
+    if {$name ni $long_macro_nets} {
+      lappend long_macro_nets $name
+    }
+  }
+}
+set long_macro_net_layers M5-M7
+puts "route_global: [llength $long_macro_nets] late macro nets are routed on $long_macro_net_layers"
+hook long_macro_net_layers
+
 # repair
 global_route -start_incremental
+foreach name $long_macro_nets {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
 repair_design
 # Setup and hold are repaired in one call. Apart, the setup repair was taken back whole because
 # it cost hold slack (RSZ-9930), after it had reached -31 ps.
