@@ -1499,6 +1499,7 @@ module rob_tb;
     int base;
     int got;
     int x_id;
+    int ready_edges;
     bit [15:0] t1;
     bit [15:0] t2;
     bit [15:0] t3;
@@ -1545,53 +1546,81 @@ module rob_tb;
       link_send(fillers[k]);
     wait_drained();
 
-    // every slot taken, chains of four on 16 lines and single lines for the rest
-    for (int k = 0; k < SLOTS; k++)
+    // every slot but two taken, chains of four on 16 lines and single lines for the rest
+    for (int k = 0; k < SLOTS - 2; k++)
       offer(new_tag(), ordered_class(), (k < 64) ? 24'hA00 + (k % 16) : new_hash(), 0, 1);
     wait_accepted();
-    base = last_read_id - (SLOTS - 1);
-    for (int k = 0; k < SLOTS; k++)
+    base = last_read_id - (SLOTS - 3);
+    for (int k = 0; k < SLOTS - 2; k++)
       held_ids.push_back(base + k);
 
-    // unordered descriptors still flow
+    // With two slots free, unordered descriptors still come in at one per
+    // nclk cycle. A few cycles of slack cover the start.
+    ids.delete();
+    for (int k = 0; k < 64; k++)
+      offer(new_tag(), unordered_class(), new_hash());
+    wait_accepted();
+    for (int k = 0; k < 64; k++)
+      ids.push_back(last_read_id - 63 + k);
     begin
-      realtime t = $realtime;
-      for (int k = 0; k < 64; k++)
-        offer(new_tag(), unordered_class(), new_hash());
-      wait_accepted(64.0 * nclk_ns + 200.0);
-      $display("64 unordered descriptors accepted in %0.1f nclk cycles with every slot taken",
-               ($realtime - t) / nclk_ns);
-      for (int k = 0; k < 64; k++)
-        ids.push_back(last_read_id - 63 + k);
-      wait_eligible();
-      foreach (ids[k])
-        link_send(ids[k]);
-      wait_drained();
+      real span = (read_accept_t[ids[63]] - read_accept_t[ids[0]]) / nclk_ns;
+      $display("64 unordered descriptors accepted in %0.1f nclk cycles with two slots free", span + 1.0);
+      check(span <= 71.5, $sformatf("64 unordered descriptors took %0.1f nclk cycles with two slots free, allowed 72",
+                                    span + 1.0));
     end
+    wait_eligible();
+    foreach (ids[k])
+      link_send(ids[k]);
+    wait_drained();
+
+    // the last two slots
+    offer(new_tag(), ordered_class(), new_hash(), 0, 1);
+    offer(new_tag(), ordered_class(), new_hash(), 0, 1);
+    wait_accepted();
+    held_ids.push_back(last_read_id - 1);
+    held_ids.push_back(last_read_id);
     read_counters(c, 1);
     check(c.slots_in_use == SLOTS, $sformatf("SLOTS_IN_USE %0d with %0d ordered reads outstanding", c.slots_in_use, SLOTS));
     check(c.slots_peak == SLOTS, $sformatf("SLOTS_PEAK %0d with every slot taken", c.slots_peak));
 
-    // an ordered descriptor now waits, and holds the channel
+    // With every slot reserved the port takes nothing, of either class
     got = accepted_total;
     offer(new_tag(), ordered_class(), new_hash(), 0, 1);
     for (int k = 0; k < 4; k++)
       offer(new_tag(), unordered_class(), new_hash(), 0, 1);
-    wait_nclk(300);
-    check(accepted_total - got <= 3,
-          $sformatf("%0d descriptors accepted behind an ordered one with no free slot", accepted_total - got));
-    check(noc_desc_ready !== 1'b1, "noc_desc_ready high with no free slot and an ordered descriptor waiting");
-    $display("%0d of 5 descriptors taken while slots are exhausted", accepted_total - got);
+    ready_edges = 0;
+    repeat (400) begin
+      @(posedge nclk);
+      if (n_desc_ready === 1'b1)
+        ready_edges++;
+    end
+    #0.002;
+    check(accepted_total == got && ready_edges == 0,
+          $sformatf("%0d descriptors taken, and noc_desc_ready high at %0d of 400 nclk edges, with every slot reserved",
+                    accepted_total - got, ready_edges));
 
-    // free 32 slots; the rest follow
+    // One slot freed: the ordered descriptor takes it, and the unordered ones
+    // behind it wait for the next.
     order = held_ids;
     order.shuffle();
-    for (int k = 0; k < 32; k++)
+    for (int k = 0; k < SLOTS; k++)
+      if (order[k] == held_ids[SLOTS - 3]) begin
+        order.delete(k);
+        break;
+      end
+    link_send(held_ids[SLOTS - 3]);
+    wait_drained();
+    wait_nclk(400);
+    #0.002;
+    check(accepted_total - got == 1,
+          $sformatf("%0d descriptors taken after one slot was freed, expected the ordered one alone",
+                    accepted_total - got));
+
+    // free 31 more; the rest follow
+    for (int k = 0; k < 31; k++)
       link_send(order[k]);
     wait_accepted(5000.0);
-    for (int k = 0; k < 5; k++)
-      read_accept_t[last_read_id - k] = $realtime;
-    for (int k = 32; k < SLOTS; k++)
+    for (int k = 31; k < SLOTS - 1; k++)
       link_send(order[k]);
     wait_drained();
     for (int k = 0; k < 5; k++)
