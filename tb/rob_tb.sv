@@ -663,30 +663,35 @@ module rob_tb;
 
   task automatic link_edge();
     send_t s;
+    bit credit_now;
 
     if (mon_on && !l_lrst_n)
       check(l_credit !== 1'b1, "lnk_rsp_credit high at an lclk edge during lrst_n");
     if (!l_nrst_n)
       nrst_lclk_edges++;
 
-    // credit returned at this edge
+    // credit of the cycle before this edge
     if (mon_on && l_lrst_n && l_credit === 1'b1) begin
+      if (credit_quiet_check && nrst_lclk_edges > 4)
+        tb_fail("credit returned more than 4 lclk cycles into nrst_n");
+      credit_idle_edges = 0;
+    end else
+      credit_idle_edges++;
+
+    // A credit raised at this edge is held from now on, and the response
+    // presented in the cycle after this edge may already spend it.
+    credit_now = mon_on && lrst_n === 1'b1 && lnk_rsp_credit === 1'b1;
+    if (credit_now) begin
       check(link_held < model.limit_max($realtime),
             $sformatf("credit returned while the link holds %0d, limit %0d",
                       link_held, model.limit_max($realtime)));
-      if (credit_quiet_check && nrst_lclk_edges > 4)
-        tb_fail("credit returned more than 4 lclk cycles into nrst_n");
       link_held++;
       link_credits++;
-      credit_idle_edges = 0;
       if (ramp_active)
         ramp_started = 1;
-    end else begin
-      credit_idle_edges++;
-      if (ramp_active && ramp_started && link_held < model.limit_min($realtime)) begin
-        tb_fail($sformatf("credits after lrst_n stopped at %0d, short of the limit", link_held));
-        ramp_active = 0;
-      end
+    end else if (ramp_active && ramp_started && link_held < model.limit_min($realtime)) begin
+      tb_fail($sformatf("credits after lrst_n stopped at %0d, short of the limit", link_held));
+      ramp_active = 0;
     end
     if (ramp_active && ramp_started && link_held >= model.limit_min($realtime))
       ramp_active = 0;
