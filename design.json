@@ -89,7 +89,8 @@
       "+test=ring +seed=1",
       "+test=starvation +seed=1",
       "+test=mixed +seed=2",
-      "+test=mixed +seed=3"
+      "+test=mixed +seed=3",
+      "+test=slot_order +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

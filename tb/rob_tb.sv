@@ -2547,6 +2547,154 @@ module rob_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // slot order
+
+  // Every slot reserved by ordered reads on lines of their own, none answered
+  task automatic fill_slots(ref int ids[$], ref bit line_used[bit [23:0]]);
+    ids.delete();
+    line_used.delete();
+    while (line_used.num() < SLOTS) begin
+      bit [23:0] line = new_hash();
+      if (!line_used.exists(line)) begin
+        line_used[line] = 1;
+        offer(new_tag(), ordered_class(), line, 0, 1);
+      end
+    end
+    wait_accepted();
+    for (int k = 0; k < SLOTS; k++)
+      ids.push_back(last_read_id - (SLOTS - 1) + k);
+    wait_eligible();
+  endtask
+
+  function automatic bit [23:0] unused_line(ref bit line_used[bit [23:0]]);
+    bit [23:0] line = new_hash();
+    while (line_used.exists(line))
+      line = new_hash();
+    line_used[line] = 1;
+    return line;
+  endfunction
+
+  // The response to a read, sampled at the first lclk edge at least 40
+  // cycles after its descriptor was taken
+  task automatic send_after_40(int id, string what);
+    realtime due = read_accept_t[id] + 40.0 * lclk_ns;
+    int idx = -1;
+    wait_lclk(1);
+    while ($realtime + lclk_ns < due)
+      @(posedge lclk);
+    link_send(id);
+    wait_lclk(2);
+    for (int k = model.rsps.size() - 1; k >= 0 && idx < 0; k--)
+      if (model.rsps[k].read_id == id)
+        idx = k;
+    if (idx < 0)
+      tb_fail($sformatf("bench: %s's response not presented when due", what));
+    else begin
+      real after = lclk_cycles(model.rsps[idx].presented - read_accept_t[id]);
+      $display("%s's response presented %0.1f lclk cycles after its descriptor was taken", what, after);
+      check(after >= 40.0 && after < 41.0, $sformatf("bench: %s's response presented %0.1f lclk cycles after its descriptor",
+                                                     what, after));
+    end
+  endtask
+
+  // every offered descriptor taken within the given nclk cycles
+  task automatic taken_within(int cycles, output bit taken);
+    for (int k = 0; k < cycles && desc_q.size() + desc_offer > 0; k++)
+      @(posedge nclk);
+    #0.002;
+    taken = desc_q.size() == 0 && !desc_offer;
+  endtask
+
+  task automatic run_slot_order();
+    counters_t c;
+    bit line_used[bit [23:0]];
+    int ids[$];
+    int p;
+    int o;
+    int o1;
+    int o2;
+    int q;
+    int n;
+    bit taken;
+    bit [23:0] h;
+    bit [23:0] w;
+
+    model.wait_bound = 0;
+    link_mode = LINK_SCRIPT;
+    link_enable = 1;
+
+    // Read O on the line of a held read P, offered with every slot reserved.
+    // O's response comes 40 cycles after its descriptor while P is still
+    // unanswered, and must wait for P.
+    fill_slots(ids, line_used);
+    p = ids[urange(SLOTS)];
+    h = model.reads[p].hash;
+    offer(new_tag(), ordered_class(), h, 0, 1);
+    taken_within(200, taken);
+    if (taken) begin
+      o = last_read_id;
+      $display("read O taken with every slot reserved");
+      send_after_40(o, "O");
+      wait_lclk(200);
+      link_send(p);
+    end else begin
+      $display("read O waits for a slot");
+      link_send(p);
+      wait_accepted();
+      o = last_read_id;
+      send_after_40(o, "O");
+    end
+    foreach (ids[k])
+      if (ids[k] != p)
+        link_send(ids[k]);
+    wait_drained(10000.0);
+    check_counters_idle(c);
+
+    // A slot left pending by the case above would stay until lrst_n
+    lrst_pulse(8);
+    wait_credits(48);
+
+    // O1 on P's line and O2 on a new line w, both offered with every slot
+    // reserved. P is answered, and O2's response comes 40 cycles after its
+    // descriptor. Once all is answered, a new read on w must be delivered
+    // and no slot may stay in use.
+    fill_slots(ids, line_used);
+    p = ids[urange(SLOTS)];
+    h = model.reads[p].hash;
+    w = unused_line(line_used);
+    offer(new_tag(), ordered_class(), h, 0, 1);
+    offer(new_tag(), ordered_class(), w, 0, 1);
+    wait_nclk(20);
+    $display("%0d of O1 and O2 taken with every slot reserved", 2 - (desc_q.size() + desc_offer));
+    link_send(p);
+
+    // Where O1 took P's slot at the port, O2 needs one more slot freed
+    taken_within(400, taken);
+    q = -1;
+    if (!taken) begin
+      q = ids[(p - ids[0] + 1) % SLOTS];
+      link_send(q);
+      wait_accepted();
+    end
+    o1 = last_read_id - 1;
+    o2 = last_read_id;
+    send_after_40(o2, "O2");
+    foreach (ids[k])
+      if (ids[k] != p && ids[k] != q)
+        link_send(ids[k]);
+    link_send(o1);
+    wait_drained(10000.0);
+
+    offer(new_tag(), ordered_class(), w, 0, 1);
+    wait_eligible();
+    n = last_read_id;
+    link_send(n);
+    wait_drained(3000.0);
+    check(model.reads[n].delivered, "the read on line w after O2 was never delivered");
+    check_counters_idle(c);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main
 
   initial begin
@@ -2661,6 +2809,7 @@ module rob_tb;
       "ring":         watchdog_ns = 40000.0;
       "starvation":   watchdog_ns = 160000.0;
       "mixed":        watchdog_ns = 60000.0;
+      "slot_order":   watchdog_ns = 60000.0;
       default:        watchdog_ns = 1000.0;
     endcase
 
@@ -2677,6 +2826,7 @@ module rob_tb;
       "ring":         run_ring();
       "starvation":   run_starvation();
       "mixed":        run_mixed();
+      "slot_order":   run_slot_order();
       default:        tb_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
