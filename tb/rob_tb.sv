@@ -308,6 +308,9 @@ module rob_tb;
   bit         ramp_started;
   realtime    ramp_deadline;
   int         credit_idle_edges;
+  realtime    last_credit_t;
+  int         link_fault_pct;
+  int         faults_on_credit;
   int         idle_no_credit;
   int         idle_no_read;
 
@@ -603,13 +606,18 @@ module rob_tb;
     link_script.push_back(s);
   endfunction
 
-  function automatic void link_send_unknown(int gap = 0, bit no_credit = 0, bit first = 0);
+  function automatic send_t unknown_send(int gap, bit no_credit);
     send_t s;
     s.read_id = -1;
     s.tag = UNKNOWN_TAG_BASE + unknown_next;
     unknown_next = (unknown_next + 1) % 4096;
     s.gap = gap;
     s.no_credit = no_credit;
+    return s;
+  endfunction
+
+  function automatic void link_send_unknown(int gap = 0, bit no_credit = 0, bit first = 0);
+    send_t s = unknown_send(gap, no_credit);
     if (first)
       link_script.push_front(s);
     else
@@ -687,6 +695,7 @@ module rob_tb;
                       link_held, model.limit_max($realtime)));
       link_held++;
       link_credits++;
+      last_credit_t = $realtime;
       if (ramp_active)
         ramp_started = 1;
     end else if (ramp_active && ramp_started && link_held < model.limit_min($realtime)) begin
@@ -707,6 +716,8 @@ module rob_tb;
       else begin
         void'(model.present(link_cur.read_id, l_tag, l_status, l_data, $realtime, link_cur_credit));
         link_presented++;
+        if (!link_cur_credit && credit_now)
+          faults_on_credit++;
       end
     end
 
@@ -722,6 +733,12 @@ module rob_tb;
         link_cur_credit = !s.no_credit;
         if (!s.no_credit)
           link_held--;
+      end else if (link_held == 0 && link_script.size() == 0 && link_fault_pct > 0
+                   && urange(100) < link_fault_pct) begin
+        // a link fault: an unknown tag without a credit
+        link_driving = 1;
+        link_cur = unknown_send(0, 1);
+        link_cur_credit = 0;
       end
     end
     if (!link_driving && link_held > 0)
@@ -2695,6 +2712,119 @@ module rob_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // credit edge
+
+  // lclk edges from the edge that samples a response to the edge at which
+  // its credit comes back, with the link holding no other credit
+  task automatic credit_delay(output int edges);
+    int idx = model.rsps.size();
+    realtime deadline = $realtime + 2000.0;
+    link_send_unknown();
+    while ((model.rsps.size() <= idx || last_credit_t <= model.rsps[idx].presented) && $realtime < deadline)
+      @(posedge lclk);
+    #0.002;
+    edges = -1;
+    if (model.rsps.size() > idx && last_credit_t > model.rsps[idx].presented)
+      edges = int'((last_credit_t - model.rsps[idx].presented) / lclk_ns);
+  endtask
+
+  // Response A spends the link's only credit. B comes without a credit at
+  // the edge where A's credit comes back, and C spends that credit, sampled
+  // late edges after B.
+  task automatic credit_case(int delay, int late, string what);
+    int a = model.rsps.size();
+    int faults = faults_on_credit;
+    real b_edges;
+    real c_edges;
+    link_send_unknown();
+    link_send_unknown(delay - 1, 1);
+    link_send_unknown(late - 1);
+    wait_drained(3000.0);
+    wait_lclk(100);
+    if (model.rsps.size() < a + 3) begin
+      tb_fail($sformatf("bench: %s not presented", what));
+      return;
+    end
+    b_edges = lclk_cycles(model.rsps[a + 1].presented - model.rsps[a].presented);
+    c_edges = lclk_cycles(model.rsps[a + 2].presented - model.rsps[a + 1].presented);
+    check(model.rsps[a + 1].kind == RSP_DROPPED && faults_on_credit == faults + 1
+          && b_edges > delay - 0.1 && b_edges < delay + 0.1,
+          $sformatf("bench: %s: B sampled %0.1f edges after A, where A's credit comes back after %0d",
+                    what, b_edges, delay));
+    check(c_edges > late - 0.1 && c_edges < late + 0.1,
+          $sformatf("bench: %s: C sampled %0.1f edges after B, meant %0d", what, c_edges, late));
+    check(link_held == 1, $sformatf("%s: the link holds %0d credits after it, limit 1", what, link_held));
+  endtask
+
+  task automatic run_credit_edge();
+    counters_t c;
+    int delay;
+    int checked;
+
+    model.wait_bound = 0;
+    link_mode = LINK_SCRIPT;
+    link_enable = 1;
+
+    // limit 1, with the link holding its one credit
+    reg_write(8'h01, 1);
+    reg_settle();
+    repeat (48)
+      link_send_unknown();
+    wait_drained();
+    wait_lclk(100);
+    check(link_held == 1, $sformatf("the link holds %0d credits under a limit of 1", link_held));
+
+    // the credit's delay, which must not vary
+    credit_delay(delay);
+    for (int k = 0; k < 3; k++) begin
+      int again;
+      credit_delay(again);
+      check(again == delay, $sformatf("bench: credit came back %0d edges after a response, before %0d", again, delay));
+    end
+    $display("a response's credit comes back %0d lclk edges after the edge that samples it", delay);
+    if (delay < 1) begin
+      tb_fail("bench: no credit came back under a limit of 1");
+      return;
+    end
+
+    // C two edges after B, as a link that registers the credit would send it
+    credit_case(delay, 2, "C two edges after B");
+    check_counters_idle(c);
+    check(c.credit_error == 1, $sformatf("CREDIT_ERROR %0d after one response without a credit", c.credit_error));
+
+    // C in the cycle in which the credit is high, then C held back
+    credit_case(delay, 1, "C in the credit's own cycle");
+    credit_case(delay, 60, "C held back");
+
+    // Random traffic at limit 48. In a few percent of the cycles in which
+    // the link holds no credit it presents an unknown tag all the same, and
+    // ready is kept low enough that the link runs out of credits.
+    reg_write(8'h01, 48);
+    reg_settle();
+    wait_credits(48);
+    checked = faults_on_credit;
+    link_mode = LINK_WINDOW;
+    link_window = 8;
+    gen_ordered_pct = 70;
+    gen_same_pct = 30;
+    gen_max_open = 120;
+    gen_on = 1;
+    link_fault_pct = 3;
+    for (int phase = 0; phase < 6; phase++) begin
+      rsp_ready_pct = (phase % 3 == 2) ? 100 : 20 + urange(40);
+      wait_lclk(1000);
+    end
+    link_fault_pct = 0;
+    gen_on = 0;
+    drain_all();
+    $display("random traffic: %0d responses without a credit, %0d of them at the edge of a returned credit",
+             model.credit_errors_max, faults_on_credit - checked);
+    check(faults_on_credit - checked >= 5,
+          $sformatf("bench: only %0d responses without a credit met a returned credit", faults_on_credit - checked));
+    check_counters_idle(c);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main
 
   initial begin
@@ -2780,6 +2910,9 @@ module rob_tb;
     ramp_started = 0;
     ramp_deadline = 0;
     credit_idle_edges = 0;
+    last_credit_t = -1;
+    link_fault_pct = 0;
+    faults_on_credit = 0;
     idle_no_credit = 0;
     idle_no_read = 0;
     ring_prev_in = '0;
@@ -2810,6 +2943,7 @@ module rob_tb;
       "starvation":   watchdog_ns = 160000.0;
       "mixed":        watchdog_ns = 60000.0;
       "slot_order":   watchdog_ns = 60000.0;
+      "credit_edge":  watchdog_ns = 60000.0;
       default:        watchdog_ns = 1000.0;
     endcase
 
@@ -2827,6 +2961,7 @@ module rob_tb;
       "starvation":   run_starvation();
       "mixed":        run_mixed();
       "slot_order":   run_slot_order();
+      "credit_edge":  run_credit_edge();
       default:        tb_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
