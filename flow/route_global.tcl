@@ -18,8 +18,10 @@ report_stage route_global_first
 # The far buffer bank's reads to the output stage cross the block, and on the first global route
 # of release 1.3 they ended 270 ps short at SS on M2 to M4 (Routing run 23). The repair then
 # spent its first steps on them and stopped at -216 ps. Every net that a macro output drives on a
-# path that misses setup at SS gets M5 to M7 now, as the repair stage gives them after detailed
-# routing, so the repair sees the wires that those nets will have.
+# path that misses setup at SS gets M5 to M7 for the repair, as the repair stage gives such nets
+# after detailed routing, so the repair sees the wires that those nets will have. The range is
+# taken off again before the stage ends: kept through detailed routing, it crowded M6 in the
+# strip under the buffer row and left 4,642 violations there.
 set block [ord::get_db_block]
 set long_macro_nets {}
 foreach path [find_timing_paths -scenes func_slow -path_delay max -group_path_count 100000 \
@@ -60,6 +62,33 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+# the late macro nets, and the nets behind the buffers that the repair put on them, go back to
+# the whole range for detailed routing
+report_net_routing > $report_dir/route_global_net_routing.txt
+set ranged_nets {}
+set net_routing [open $report_dir/route_global_net_routing.txt]
+foreach line [lrange [split [read $net_routing] \n] 1 end] {
+  if {[regexp {^M[0-9]+-M[0-9]+$} [lindex $line 1]]} {
+    lappend ranged_nets [lindex $line 0]
+  }
+}
+close $net_routing
+puts "route_global: [llength $ranged_nets] nets go back to the whole range of layers"
+if {[llength $ranged_nets] > 0} {
+  set_net_routing -reset [get_nets $ranged_nets]
+  global_route -start_incremental
+  foreach name $ranged_nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+}
 
 estimate_parasitics -global_routing
 report_stage route_global
