@@ -1568,15 +1568,15 @@ module rob_tb;
       link_send(fillers[k]);
     wait_drained();
 
-    // every slot but two taken, chains of four on 16 lines and single lines for the rest
-    for (int k = 0; k < SLOTS - 2; k++)
+    // every slot but three taken, chains of four on 16 lines and single lines for the rest
+    for (int k = 0; k < SLOTS - 3; k++)
       offer(new_tag(), ordered_class(), (k < 64) ? 24'hA00 + (k % 16) : new_hash(), 0, 1);
     wait_accepted();
-    base = last_read_id - (SLOTS - 3);
-    for (int k = 0; k < SLOTS - 2; k++)
+    base = last_read_id - (SLOTS - 4);
+    for (int k = 0; k < SLOTS - 3; k++)
       held_ids.push_back(base + k);
 
-    // With two slots free, unordered descriptors still come in at one per
+    // With three slots free, unordered descriptors still come in at one per
     // nclk cycle. A few cycles of slack cover the start.
     ids.delete();
     for (int k = 0; k < 64; k++)
@@ -1586,8 +1586,8 @@ module rob_tb;
       ids.push_back(last_read_id - 63 + k);
     begin
       real span = (read_accept_t[ids[63]] - read_accept_t[ids[0]]) / nclk_ns;
-      $display("64 unordered descriptors accepted in %0.1f nclk cycles with two slots free", span + 1.0);
-      check(span <= 71.5, $sformatf("64 unordered descriptors took %0.1f nclk cycles with two slots free, allowed 72",
+      $display("64 unordered descriptors accepted in %0.1f nclk cycles with three slots free", span + 1.0);
+      check(span <= 71.5, $sformatf("64 unordered descriptors took %0.1f nclk cycles with three slots free, allowed 72",
                                     span + 1.0));
     end
     wait_eligible();
@@ -1595,12 +1595,12 @@ module rob_tb;
       link_send(ids[k]);
     wait_drained();
 
-    // the last two slots
-    offer(new_tag(), ordered_class(), new_hash(), 0, 1);
-    offer(new_tag(), ordered_class(), new_hash(), 0, 1);
+    // the last three slots
+    for (int k = 0; k < 3; k++)
+      offer(new_tag(), ordered_class(), new_hash(), 0, 1);
     wait_accepted();
-    held_ids.push_back(last_read_id - 1);
-    held_ids.push_back(last_read_id);
+    for (int k = 2; k >= 0; k--)
+      held_ids.push_back(last_read_id - k);
     read_counters(c, 1);
     check(c.slots_in_use == SLOTS, $sformatf("SLOTS_IN_USE %0d with %0d ordered reads outstanding", c.slots_in_use, SLOTS));
     check(c.slots_peak == SLOTS, $sformatf("SLOTS_PEAK %0d with every slot taken", c.slots_peak));
