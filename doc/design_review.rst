@@ -78,17 +78,24 @@ First review
      - Unordered descriptors waited on a full tracker.
      - minor
      - Classification before the crossing, and slots reserved only for
-       ordered descriptors.
-     - Bench run ``exhaust``.
+       ordered descriptors. Ready still counts every descriptor held in the
+       intake as one that may need a slot, so unordered descriptors flow at
+       full rate while three or more slots are free and wait only once the
+       slots are nearly exhausted.
+     - Bench run ``exhaust`` (64 unordered descriptors in 65 nclk cycles
+       with three slots free, none taken with every slot reserved).
    * - M2
      - Handshakes stayed open in the cycle a reset arrives.
      - minor
      - Each port handshake is gated at once by the reset of its own
        neighbor. A reset of the other side reaches it only on its own clock
-       edge (second review, case 1).
+       edge (second review, case 1). Inside the block only one register
+       takes each NoC handshake, and no other register decides from a
+       reset that is asserted at any point of a cycle.
      - Bench runs ``resets_noc``, ``resets_link`` and ``mixed`` (resets
        asserted while a transfer is offered, and port monitors that allow a
-       change only at a clock edge or at the neighbor's own reset).
+       change only at a clock edge or at the neighbor's own reset). The
+       reset decision check (``make reset-decisions``).
    * - M3
      - Taking the lowest retired slot let a high slot wait for ever.
      - minor
