@@ -90,8 +90,7 @@
       "+test=starvation +seed=1",
       "+test=mixed +seed=2",
       "+test=mixed +seed=3",
-      "+test=slot_order +seed=1",
-      "+test=credit_edge +seed=1"
+      "+test=edges +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2944,6 +2944,7 @@ module rob_tb;
       "mixed":        watchdog_ns = 60000.0;
       "slot_order":   watchdog_ns = 60000.0;
       "credit_edge":  watchdog_ns = 60000.0;
+      "edges":        watchdog_ns = 120000.0;
       default:        watchdog_ns = 1000.0;
     endcase
 
@@ -2962,6 +2963,10 @@ module rob_tb;
       "mixed":        run_mixed();
       "slot_order":   run_slot_order();
       "credit_edge":  run_credit_edge();
+      "edges": begin
+        run_slot_order();
+        run_credit_edge();
+      end
       default:        tb_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
