@@ -22,6 +22,15 @@ outline, the pins, the pin order and the macros' places are the
 same in both releases. Where a paragraph's figure differs, release 1.2's
 is this table's:
 
+Release 1.3 repairs four defects of release 1.2's RTL, which change what
+the NoC side sees in two places. ``noc_desc_ready`` stays low while no slot
+is left for the descriptors already taken and one more, so with every slot
+reserved the port takes no descriptor of any class (Tongatapu-ROB
+interface, Where requests meet). A handshake at the nclk edge where
+``nrst_n`` arrives either completes or is not made for the whole block. The
+layout of release 1.3 does not close yet (Routing run 23), so the views and
+figures of this document are release 1.2's.
+
 ========================================== ===================================
 Figure, release 1.2                        Value (run)
 ========================================== ===================================
@@ -430,7 +439,8 @@ Reset       Effect when asserted alone
             at once. The lclk side returns no credit from at most 4 lclk
             cycles after the assertion until at most 4 lclk cycles after the
             release. Nothing in flight is lost, and a response offered but not
-            taken is offered again. ``noc_desc_ready`` stays low until the
+            taken is offered again. A handshake at the edge where the reset
+            arrives completes or is not made for the whole block. ``noc_desc_ready`` stays low until the
             class map copy has been reloaded, within 40 rclk cycles of the
             later of the ``nrst_n`` and ``rrst_n`` releases. The NoC
             must not reuse the tag of a read in flight until its response has

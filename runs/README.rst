@@ -36,7 +36,10 @@ to 7); their hold column is the worst over the corners after the stage's repair,
 judged by its tree alone. Correlation 1 is Correlation run 1, the flow's timing of the rebuilt Routing run 14 against
 sign-off's; its WNS and hold are the flow's, where sign-off's are +10.4 and +8.2 ps.
 
-Routing run 21 ran commit c8afac5, a change of the scan stitching that is not in main
+Routing run 23 is release 1.3's first layout; its row gives run B, built in a working tree of
+commit 0563e5d whose final route set the list of late macro nets empty where the commit leaves the
+lift out (its record gives the tries before it), and Sign-off run 12 judged that layout from the
+tree of 0563e5d. Routing run 21 ran commit c8afac5, a change of the scan stitching that is not in main
 (its record gives the change). Sign-off run 7 ran only the power and goals checks; Sign-off
 run 8 was stopped before its DRC, gate-level bench, mutants, timing audits and goals ended,
 so its row gives sign-off's slack and hold from the checks that had ended, and it wrote no
@@ -112,4 +115,8 @@ Correlation 2    66df2ed 188        timing correlation      -0.1     -0.1     +1
 Routing run 22   0007bfb 188        GDS                     +4.0     0        +10.3     0        0      15,993
 Sign-off run 9   7e50f2f 188        slack, electrical, rtl  +1.0     0        +8.8               0      15,993
 Sign-off run 10  51d7e50 188        sign-off, PASS          +1.0     0        +8.8               0      15,993 (195.64 mW)
+Routing run 23   working 188        GDS (B)                 -135.4   -777     +10.7     0        0      15,766 (1.3 RTL)
+Sign-off run 11  0563e5d 188        gatesim on synth.v                                                  12 bench runs pass on synth.v
+Sign-off run 12  working 188        sign-off but DRC, LVS   -121.0   -435     +4.0               0      15,766 (190.95 mW)
+Sign-off run 13  0563e5d 188        make check                                                          bench 0.988, mutants 26 of 30
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
