@@ -38,3 +38,4 @@ prove_equal = $(EQUIV) --config $(1)
 # laypnr's own options and steps, which the layout scripts call by name so that they keep to
 # OpenROAD's commands
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+ECO_HOOKS := tools/eco_hooks.tcl
