@@ -3,7 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/reports.tcl
 
-read_stage route_margin
+read_stage route_repeaters
 set ::clock_tree_built 1
 read_scenes
 set_wire_values

@@ -17,11 +17,13 @@ PLACED_TIMING := $(LAYOUT)/reports/placed_slack.txt
 PLACED_IMAGE := $(LAYOUT)/placed.png
 
 # tools/tools.mk names the file of the router's own options and steps; without it every hook is empty.
+# The repeater ECO's steps have a file of their own, so that the stages before it do not depend on it.
 LAYOUT_HOOKS ?=
+ECO_HOOKS ?=
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT) LAYOUT_THREADS=$(PNR_THREADS) \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) PIN_ORDER=$(PIN_ORDER) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS)
 
 # $(call run_layout,NAME,SCRIPT,EXTRA_ENV) runs one script with its log in the layout folder and
 # prints its wall time; on a failure the end of the log is shown.
@@ -124,7 +126,7 @@ floorplan-check-bad:
 routed_common := $(CONSTRAINTS) flow/reports.tcl $(LAYOUT_HOOKS)
 FINAL_DEF := $(LAYOUT)/final.def
 FINAL_GDS := $(LAYOUT)/final.gds
-ROUTED_STAGES := cts route_global route_detail route_eco route_close route_final route_margin
+ROUTED_STAGES := cts route_global route_detail route_eco route_close route_final route_margin route_repeaters
 cts_inputs := $(LAYOUT)/place.odb $(routed_common)
 route_global_inputs := $(LAYOUT)/cts.odb $(routed_common)
 route_detail_inputs := $(LAYOUT)/route_global.odb $(routed_common)
@@ -132,8 +134,9 @@ route_eco_inputs := $(LAYOUT)/route_detail.odb $(routed_common)
 route_close_inputs := $(LAYOUT)/route_eco.odb $(routed_common)
 route_final_inputs := $(LAYOUT)/route_close.odb $(routed_common)
 route_margin_inputs := $(LAYOUT)/route_final.odb $(routed_common)
+route_repeaters_inputs := $(LAYOUT)/route_margin.odb $(routed_common) $(ECO_HOOKS)
 $(foreach stage,$(ROUTED_STAGES),$(eval $(call layout_stage,$(stage))))
-finish_inputs := $(LAYOUT)/route_margin.odb $(routed_common)
+finish_inputs := $(LAYOUT)/route_repeaters.odb $(routed_common)
 
 $(LAYOUT)/finish.sha256: $(finish_inputs) FORCE
 	$(call content_stamp,$@,$(finish_inputs) flow/finish.tcl $(LAYOUT_SETTINGS),$(PNR_VERSION) $(PNR_THREADS))
@@ -168,7 +171,7 @@ $(FINAL_GDS): $(LAYOUT)/gds.sha256
 .PHONY: cts route-global route finish gds
 cts: $(LAYOUT)/cts.odb
 route-global: $(LAYOUT)/route_global.odb
-route: $(LAYOUT)/route_margin.odb
+route: $(LAYOUT)/route_repeaters.odb
 finish: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
