@@ -44,6 +44,8 @@ tree of 0563e5d. Routing run 21 ran commit c8afac5, a change of the scan stitchi
 run 8 was stopped before its DRC, gate-level bench, mutants, timing audits and goals ended,
 so its row gives sign-off's slack and hold from the checks that had ended, and it wrote no
 row of ``signoff.csv``.
+Routing run 24 is the committed flow of a45e7d9 on release 1.3; its route did not converge, so its
+slack and hold are estimates on a faulty route, and its record gives the trials before it.
 Routing run 22 is Routing run 20's final route with the margin stage after it (record
 Routing run 22). Sign-off run 9 ran only the slack, electrical and rtl checks, and failed
 only on a pending row that nothing failed under any more; Sign-off run 10 is the whole
@@ -116,6 +118,7 @@ Routing run 22   0007bfb 188        GDS                     +4.0     0        +1
 Sign-off run 9   7e50f2f 188        slack, electrical, rtl  +1.0     0        +8.8               0      15,993
 Sign-off run 10  51d7e50 188        sign-off, PASS          +1.0     0        +8.8               0      15,993 (195.64 mW)
 Routing run 23   working 188        GDS (B)                 -135.4   -777     +10.7     0        0      15,766 (1.3 RTL)
+Routing run 24   a45e7d9 188        final (estimate)        -91.6    -3,376   +6.0      0        8,175  15,771 (1.3 RTL)
 Sign-off run 11  0563e5d 188        gatesim on synth.v                                                  12 bench runs pass on synth.v
 Sign-off run 12  working 188        sign-off but DRC, LVS   -121.0   -435     +4.0               0      15,766 (190.95 mW)
 Sign-off run 13  0563e5d 188        make check                                                          bench 0.988, mutants 26 of 30
