@@ -39,3 +39,4 @@ prove_equal = $(EQUIV) --config $(1)
 # OpenROAD's commands
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 ECO_HOOKS := tools/eco_hooks.tcl
+FIX_HOOKS := tools/fix_hooks.tcl
