@@ -2,8 +2,9 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/port_budgets.tcl
 
-read_stage route_repeaters
+read_stage route_fix
 set ::clock_tree_built 1
 read_scenes
 set_wire_values
@@ -47,5 +48,6 @@ write_spef $layout_dir/final.spef
 foreach scene [scene_names] {
   read_spef -corner $scene $layout_dir/final.spef
 }
+read_port_budgets
 report_stage final
 report_slack_items $report_dir/final_slack_items.txt

@@ -20,10 +20,11 @@ PLACED_IMAGE := $(LAYOUT)/placed.png
 # The repeater ECO's steps have a file of their own, so that the stages before it do not depend on it.
 LAYOUT_HOOKS ?=
 ECO_HOOKS ?=
+FIX_HOOKS ?=
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT) LAYOUT_THREADS=$(PNR_THREADS) \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) PIN_ORDER=$(PIN_ORDER) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS)
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS) FIX_HOOKS=$(FIX_HOOKS)
 
 # $(call run_layout,NAME,SCRIPT,EXTRA_ENV) runs one script with its log in the layout folder and
 # prints its wall time; on a failure the end of the log is shown.
@@ -126,7 +127,8 @@ floorplan-check-bad:
 routed_common := $(CONSTRAINTS) flow/reports.tcl $(LAYOUT_HOOKS)
 FINAL_DEF := $(LAYOUT)/final.def
 FINAL_GDS := $(LAYOUT)/final.gds
-ROUTED_STAGES := cts route_global route_detail route_eco route_close route_final route_margin route_repeaters
+ROUTED_STAGES := cts route_global route_detail route_eco route_close route_final route_margin route_repeaters \
+	route_grid route_skew route_fix
 cts_inputs := $(LAYOUT)/place.odb $(routed_common)
 route_global_inputs := $(LAYOUT)/cts.odb $(routed_common)
 route_detail_inputs := $(LAYOUT)/route_global.odb $(routed_common)
@@ -135,8 +137,12 @@ route_close_inputs := $(LAYOUT)/route_eco.odb $(routed_common) flow/route_attemp
 route_final_inputs := $(LAYOUT)/route_close.odb $(routed_common) flow/route_attempts.tcl $(ECO_HOOKS)
 route_margin_inputs := $(LAYOUT)/route_final.odb $(routed_common) flow/route_attempts.tcl $(ECO_HOOKS)
 route_repeaters_inputs := $(LAYOUT)/route_margin.odb $(routed_common) $(ECO_HOOKS)
+route_grid_inputs := $(LAYOUT)/route_repeaters.odb $(routed_common) flow/route_attempts.tcl flow/port_budgets.tcl $(ECO_HOOKS)
+route_skew_inputs := $(LAYOUT)/route_grid.odb $(routed_common) flow/route_attempts.tcl flow/port_budgets.tcl $(ECO_HOOKS)
+route_fix_inputs := $(LAYOUT)/route_skew.odb $(routed_common) flow/route_attempts.tcl flow/port_budgets.tcl \
+	$(ECO_HOOKS) $(FIX_HOOKS)
 $(foreach stage,$(ROUTED_STAGES),$(eval $(call layout_stage,$(stage))))
-finish_inputs := $(LAYOUT)/route_repeaters.odb $(routed_common)
+finish_inputs := $(LAYOUT)/route_fix.odb $(routed_common) flow/port_budgets.tcl
 
 $(LAYOUT)/finish.sha256: $(finish_inputs) FORCE
 	$(call content_stamp,$@,$(finish_inputs) flow/finish.tcl $(LAYOUT_SETTINGS),$(PNR_VERSION) $(PNR_THREADS))
@@ -171,7 +177,7 @@ $(FINAL_GDS): $(LAYOUT)/gds.sha256
 .PHONY: cts route-global route finish gds
 cts: $(LAYOUT)/cts.odb
 route-global: $(LAYOUT)/route_global.odb
-route: $(LAYOUT)/route_repeaters.odb
+route: $(LAYOUT)/route_fix.odb
 finish: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 

@@ -40,6 +40,7 @@ if {[info exists ::env(HOLD_CORNER)]} {
     read_design $design_path
     read_scenes $corner
     read_parasitics $corner
+    read_port_budgets $corner
   } message]} {
     fail hold-report "could not run at $corner: $message"
   }

@@ -12,6 +12,7 @@ if {[catch {
   read_design $design_path
   read_scenes $corner
   read_parasitics $corner
+  read_port_budgets $corner
 } message]} {
   fail $check "could not run: $message"
 }

@@ -132,6 +132,16 @@ proc read_parasitics {tags} {
   set ::parasitics "from SPEF"
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read. Read before the parasitics, they took another register than sign-off does
+# on Routing run 25, and the hold slack of input ports in the shift mode read up to 18 ps better
+# than sign-off's. Read again once the parasitics are in, they take sign-off's.
+proc read_port_budgets {tags} {
+  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_scene func_[lindex $tags 0]
+}
+
 proc has_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
