@@ -1,4 +1,5 @@
-# Earlier clocks for the memories and registers that launch late paths, on the routed database of rob
+# Useful skew on the routed database of rob: earlier clocks for the memories and registers that
+# launch late paths, later ones for the registers that capture them
 #
 # Each bank pair of the buffer row takes its clock from its own gate, which hangs on a leaf of the
 # lclk tree and drives each macro through one more buffer. On Routing run 25's database the pairs
@@ -11,9 +12,11 @@
 # reads miss, and each register that launches a missed path, moves its clock input to the net one
 # or two buffers up the tree, as far as its inputs keep their margin and the lclk tree's skew,
 # macros included, stays within the specification's 60 ps. A register behind a clock gate moves
-# at most to the gate's output, since the walk up the tree passes buffers alone. The moved pins'
-# old and new clock nets are routed again, and the nets of router violations after that as in the
-# closing stages.
+# at most to the gate's output, since the walk up the tree passes buffers alone. Where one buffer
+# up is too far, the registers that capture the group's late paths may instead be clocked later
+# by a clock buffer of their own, where their own paths out have the slack for it. The changed
+# clock nets are routed again, and the nets of router violations after that as in the closing
+# stages.
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/reports.tcl
@@ -32,6 +35,10 @@ set least_shift 8
 set write_margin 15
 # registers that launch missed paths, the worst first, that are looked at
 set late_register_limit 20
+# the clock buffer put before registers that capture missed paths, and the least room in ps that
+# such a register needs for it (its delay at SS with a short wire)
+set capture_buffer BUFx4f_ASAP7_75t_SL
+set capture_delay 20
 
 read_stage route_grid
 set ::clock_tree_built 1
@@ -124,8 +131,8 @@ foreach inst [$block getInsts] {
   dict set groups $gate_name sinks [concat [dict get $groups $gate_name sinks] [list $inst]]
 }
 set late_registers 0
-foreach path [find_timing_paths -scenes func_slow -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                -slack_max 0 -sort_by_slack] {
+foreach path [find_timing_paths -scenes func_slow -path_delay max -group_path_count 600 -endpoint_path_count 4 \
+                -unique_paths_to_endpoint -slack_max 0 -sort_by_slack] {
   set start [get_property $path startpoint]
   if {[get_property $start is_port] || [get_name [get_property $path startpoint_clock]] ne "lclk"} {
     continue
@@ -140,6 +147,88 @@ foreach path [find_timing_paths -scenes func_slow -path_delay max -group_path_co
 
 set touched {}
 set moves 0
+
+# Later clocks for registers that capture missed paths: a register clocked early whose own paths
+# out have slack gets a clock buffer before its clock pin, one buffer for the chosen pins of each
+# clock net, as long as its clock stays within the latest arrival of the tree. The far reads of
+# the buffer banks end at the output stage's c6_data registers, clocked at about 304 ps, and the
+# tag search at a2_tag_group, at about 307 ps.
+set delayed {}
+set new_buffers {}
+foreach path [find_timing_paths -scenes func_slow -path_delay max -group_path_count 600 -endpoint_path_count 1 \
+                -slack_max 0 -sort_by_slack] {
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port] || [get_name [get_property $path endpoint_clock]] ne "lclk"} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+  if {[[$inst getMaster] isBlock] || [dict exists $groups [$inst getName]] || [dict exists $delayed [$inst getName]]} {
+    continue
+  }
+  set clock_iterm [clock_input $inst]
+  if {$clock_iterm eq ""} {
+    continue
+  }
+  set clock_pin [get_pins [pin_name $clock_iterm]]
+  set read [worst_slack [find_timing_paths -scenes func_slow -path_delay max -group_path_count 1 -from $clock_pin]]
+  if {$read eq ""} {
+    set read 1e9
+  }
+  set arrival [clock_arrival $clock_pin lclk func_slow]
+  set room [expr {min($read - $write_margin, $latest - $arrival)}]
+  if {$room < $capture_delay} {
+    continue
+  }
+  dict set delayed [$inst getName] [list [$clock_iterm getNet] $clock_iterm]
+  puts [format "route_skew: %s captures at %.1f ps a path at %.1f ps, with %.1f ps out: clocked later" \
+    [$inst getName] $arrival [get_property $path slack] $read]
+}
+set by_net [dict create]
+dict for {name item} $delayed {
+  lassign $item net iterm
+  dict lappend by_net [$net getName] $iterm
+}
+set index 0
+dict for {net_name iterms} $by_net {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [get_pins [lmap iterm $iterms {pin_name $iterm}]]
+  set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell $capture_buffer -load_pins $pins \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name capture_delay_$index \
+    -net_name capture_delay_net_$index]]]
+  lappend new_buffers $buffer
+  lappend touched $net_name
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  incr moves
+  puts "route_skew: [$buffer getName] on $net_name clocks [llength $iterms] registers later"
+  incr index
+}
+if {[llength $new_buffers] > 0} {
+  # only the new buffers move in legalization
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
 dict for {group_name group} $groups {
   set clock_iterm [dict get $group iterm]
   set writes {}
@@ -175,6 +264,7 @@ dict for {group_name group} $groups {
   set now [clock_arrival [get_pins [pin_name $clock_iterm]] lclk func_slow]
   set net [$clock_iterm getNet]
   set choice ""
+  set first_shift ""
   for {set level 1} {$level <= 2} {incr level} {
     set buffer [[driver_of $net] getInst]
     set buffer_input [input_of $buffer]
@@ -183,6 +273,9 @@ dict for {group_name group} $groups {
     }
     set upstream [clock_arrival [get_pins [pin_name $buffer_input]] lclk func_slow]
     set shift [expr {$now - $upstream}]
+    if {$first_shift eq ""} {
+      set first_shift $shift
+    }
     if {$shift > $want} {
       break
     }
@@ -190,7 +283,8 @@ dict for {group_name group} $groups {
     set choice [list $net $shift]
   }
   if {$choice eq ""} {
-    puts "route_skew: $group_name stays, since one buffer up the tree is more than the shift allowed"
+    puts [format "route_skew: %s stays, since one buffer up the tree (%s ps) is more than the shift allowed" \
+      $group_name [expr {$first_shift eq "" ? "none" : [format %.1f $first_shift]}]]
     continue
   }
   lassign $choice new_net shift
@@ -235,8 +329,9 @@ proc route_again {names} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    # The spare cells are dont_touch, and their pins stay connected.
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
         $iterm disconnect
         $iterm connect $net
       }
@@ -256,7 +351,7 @@ if {$moves > 0} {
     {*}[hook route_check_options]
 }
 set kept_count [violation_count $drc_report]
-puts "route_skew: $moves gates moved, $kept_count router violations"
+puts "route_skew: $moves clock pins moved or buffered, $kept_count router violations"
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set names [violation_nets $drc_report]
   if {[llength $names] == 0} {
