@@ -26,9 +26,9 @@ if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
   source $::env(ECO_HOOKS)
 }
 
-# in ps: the skew that the move may leave on the lclk tree (the specification's 60 ps, with 5 ps for
+# in ps: the skew that the move may leave on the lclk tree (the specification's 60 ps, with 3 ps for
 # the new wire), and the least shift that is worth a move
-set skew_budget 55
+set skew_budget 57
 set least_shift 8
 # setup slack in ps that a moved group's writes keep: the margin stage's margin and 5 ps for the
 # closing ECO's changes
