@@ -214,6 +214,14 @@ M9        1.6 every 10.8, the    as the core            as the core
           supply pins
 ========= ====================== ====================== ====================
 
+The layout of release 1.3 (Routing run 26) adds one M7 strap of each net at
+x 78.5 to 79.7 um, from the south edge to y 29.2 um, with vias to the M6
+stripes and the M8 mesh that it crosses. There the core's M6 stripes end
+short of the westernmost FIFO macro's grid, and the rows between the M7
+straps at x 68.4 um and the macro had drawn their current west along M6:
+Sign-off run 14 measured 3.056% on ``VDD`` at (87.0, 19.2) um on Routing run
+25, which lacks the straps.
+
 The M5 straps over a macro land on its M4 supply pins. Over each FIFO macro
 the grid's own M6 and M7 straps carry the macro's current straight up to the
 M8 mesh, while the buffer and link memories hand theirs to the core's M6

@@ -656,7 +656,14 @@ the tree stage in Routing runs 2 and 3. Every macro clock pin is behind its
 own clock gate, so the tree builder balances the macros with the registers
 around them. The FIFO macros' write pins hang on the lclk tree and their read
 pins on the nclk tree. The constraints are read again after the tree is
-built, so that the port budgets count from the mean clock arrival.
+built, so that the port budgets count from the mean clock arrival, and once
+more on the extraction of the route, so that the register that each budget
+counts from is chosen on the arrivals that sign-off reads. On the routed
+database the flow's skew stage spends part of the skew limit on late paths:
+a bank pair's gate or a register that launches a missed path takes its
+clock from one or two buffers higher in the tree, and a register that
+captures one gets a clock buffer of its own, where the paths on the other
+side keep their margin and the tree, macros included, stays within 57 ps.
 
 Every flip-flop except the six of the three reset synchronizers, which have
 an asynchronous reset and so no scan twin in ASAP7, is swapped for its scan
