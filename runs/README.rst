@@ -50,6 +50,10 @@ Routing run 25 is release 1.3 with its fifth repair, built in a working tree of 
 step stood (placement to detailed route at 437d32d, the routed stages at f0c1eb9, whose scripts
 for the earlier stages are those of 437d32d); Sign-off run 14 judged its final database in two
 runs with ``--only``, the RTL groups at 437d32d and the layout groups at f0c1eb9.
+Routing run 26 is Routing run 25's databases up to its repeater stage, in that run's build folder,
+with the grid, skew and closing ECO stages of commits 83c5bf5 to 205716f after them (``make -o`` on the
+repeater database, since that folder's earlier stage databases had been partly overwritten after
+Routing run 25); Sign-off run 15 is ``make signoff`` on it, the whole sign-off in one run.
 Routing run 22 is Routing run 20's final route with the margin stage after it (record
 Routing run 22). Sign-off run 9 ran only the slack, electrical and rtl checks, and failed
 only on a pending row that nothing failed under any more; Sign-off run 10 is the whole
@@ -128,4 +132,6 @@ Sign-off run 12  working 188        sign-off but DRC, LVS   -121.0   -435     +4
 Sign-off run 13  0563e5d 188        make check                                                          bench 0.988, mutants 26 of 30
 Routing run 25   f0c1eb9 188        GDS                     -109.7   -1,304   +8.8      0        0      16,089 (1.3 RTL, 5 repairs)
 Sign-off run 14  f0c1eb9 188        sign-off in two parts   -85.5    -739     -6.1               0      16,089 (194.95 mW)
+Routing run 26   205716f 188        GDS (ECO stages on 25)  -12.1    -47      +10.0     0        0      16,146 (1.3 RTL, 5 repairs)
+Sign-off run 15  a86a5b4 188        make signoff            -11.7    -16      +8.6               0      16,146 (195.56 mW)
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
