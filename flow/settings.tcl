@@ -54,10 +54,12 @@ proc set_wire_values {} {
 
 # floorplan
 set site_name asap7sc7p5t
-# The die is that of a 62% starting utilization of the netlist at the RTL freeze, with a 2.2:1
-# outline: 44,680.6 um2, within the specification's 44,700 um2.
-set die_width 313.416
-set die_height 142.560
+# The die is that of a 62% starting utilization of the netlist at the RTL freeze (26,835 um2 of
+# cells and macros: a core of 43,282 um2), with a 2.2:1 outline and the core 2.16 um inside it, each
+# side snapped up to whole sites and rows: 315.522 x 143.640 um, 45,321.6 um2, within the
+# specification's 45,400 um2, and a core of 311.202 x 139.320 um (43,356.7 um2, 61.89% filled).
+set die_width 315.522
+set die_height 143.640
 set core_margin 2.16
 set south_band_height 48.0
 set fifo_south_channel 5.4

@@ -14,7 +14,7 @@ START_TOLERANCE = 0.005
 # Scan flops, taps and repair buffers come on top of the start, by up to 10 points.
 PLACED_UTILIZATION = (0.62, 0.72)
 OUTLINE_RATIO = 2.2
-DIE_AREA_MAX = 44700.0
+DIE_AREA_MAX = 45400.0
 OUTLINE_TOLERANCE = 0.01
 TOP_SIGNAL_LAYER = 7
 SCAN_CHAINS = 16

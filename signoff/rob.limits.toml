@@ -74,8 +74,9 @@ output_ns = [0.0, 2.0]
 figure = "bench_rsp_per_cycle"
 min = 0.95
 
-# outline at RTL freeze: the die that a starting utilization of 62% gives the frozen netlist
-# (44,680.6 um2 with a 2.2:1 outline), rounded up to the next 100 um2
+# outline at RTL freeze: the die that a starting utilization of 62% gives the frozen netlist, rounded
+# up to the next 100 um2 (release 1.3: 26,835 um2 of cells and macros, a core of 43,282 um2 and a die
+# of about 45,320 um2 with a 2.2:1 outline once snapped to rows and sites)
 [[goal]]
 figure = "die_area_um2"
-max = 44700
+max = 45400
