@@ -89,20 +89,31 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# latest lclk arrival at the registers and macros, gates left out, as the tree check counts it
+# Latest lclk arrival at the registers, gates and macros left out. The macros' own clocks stay
+# within it once the groups below have moved, so the tree check, which counts them, sees the same
+# window.
 set latest ""
+set latest_macro ""
 foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set arrival [clock_arrival $pin lclk func_slow]
-  if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+  if {$arrival eq ""} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    if {$latest_macro eq "" || $arrival > $latest_macro} {
+      set latest_macro $arrival
+    }
+  } elseif {$latest eq "" || $arrival > $latest} {
     set latest $arrival
   }
 }
 set earliest_allowed [expr {$latest - $skew_budget}]
-puts [format "route_skew: latest lclk arrival %.1f ps at SS, so no bank clock before %.1f ps" $latest $earliest_allowed]
+puts [format "route_skew: latest lclk arrival %.1f ps at the registers and %.1f ps at the macros at SS, so no bank clock before %.1f ps" \
+  $latest $latest_macro $earliest_allowed]
 
 # Groups whose clock may move: each bank pair with its gate's clock input, and each register that
 # launches a path that misses setup, with its own clock pin. A register behind a clock gate only
@@ -234,6 +245,7 @@ dict for {group_name group} $groups {
   set writes {}
   set reads {}
   set arrival ""
+  set last_arrival ""
   foreach sink [dict get $group sinks] {
     set name [$sink getName]
     set sink_clock [get_pins $name/[[[clock_input $sink] getMTerm] getName]]
@@ -250,14 +262,26 @@ dict for {group_name group} $groups {
     if {$arrival eq "" || $sink_arrival < $arrival} {
       set arrival $sink_arrival
     }
+    if {$last_arrival eq "" || $sink_arrival > $last_arrival} {
+      set last_arrival $sink_arrival
+    }
   }
   set write [tcl::mathfunc::min {*}$writes]
   set read [tcl::mathfunc::min {*}$reads]
   # the largest shift that leaves the group's writes their margin and the tree its skew budget
   set want [expr {min($write - $write_margin, $arrival - $earliest_allowed)}]
+  # A memory that the tree builder clocked after every register stretches the tree past its skew
+  # and insertion limits (bank 3 at 391.5 ps against registers up to 362.2 ps in Routing run 27).
+  # It moves up until it is back inside, whatever its writes keep; the closing ECO repairs those.
+  set least $least_shift
+  set outside [expr {[[[lindex [dict get $group sinks] 0] getMaster] isBlock] && $last_arrival > $latest}]
+  if {$outside} {
+    set least [expr {$last_arrival - $latest}]
+    set want [expr {$arrival - $earliest_allowed}]
+  }
   puts [format "route_skew: %s, clock %.1f ps, write slack %.1f ps, read slack %.1f ps, shift allowed %.1f ps" \
     $group_name $arrival $write $read $want]
-  if {$read >= 0 || $want < $least_shift} {
+  if {!$outside && ($read >= 0 || $want < $least_shift)} {
     continue
   }
   # up the tree from the clock input: each buffer's input net is a candidate
@@ -281,6 +305,9 @@ dict for {group_name group} $groups {
     }
     set net [$buffer_input getNet]
     set choice [list $net $shift]
+    if {$outside && $shift >= $least} {
+      break
+    }
   }
   if {$choice eq ""} {
     puts [format "route_skew: %s stays, since one buffer up the tree (%s ps) is more than the shift allowed" \
