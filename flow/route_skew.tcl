@@ -89,10 +89,10 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Latest lclk arrival at the registers, gates and macros left out. The macros' own clocks stay
-# within it once the groups below have moved, so the tree check, which counts them, sees the same
-# window.
+# The window of lclk arrivals comes from the registers alone, gates and macros left out. The bank
+# pairs are moved into it below, so the tree check, which counts the macros too, sees the same one.
 set latest ""
+set earliest ""
 set latest_macro ""
 foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -107,13 +107,21 @@ foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
     if {$latest_macro eq "" || $arrival > $latest_macro} {
       set latest_macro $arrival
     }
-  } elseif {$latest eq "" || $arrival > $latest} {
-    set latest $arrival
+  } else {
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
   }
 }
 set earliest_allowed [expr {$latest - $skew_budget}]
-puts [format "route_skew: latest lclk arrival %.1f ps at the registers and %.1f ps at the macros at SS, so no bank clock before %.1f ps" \
-  $latest $latest_macro $earliest_allowed]
+# the latest clock that a memory may keep: within the skew budget of the earliest register and
+# 3 ps under the specification's 380 ps of insertion
+set latest_allowed [expr {min($earliest + $skew_budget, 377.0)}]
+puts [format "route_skew: lclk at SS from %.1f to %.1f ps at the registers and up to %.1f ps at the macros, so no bank clock before %.1f ps or after %.1f ps" \
+  $earliest $latest $latest_macro $earliest_allowed $latest_allowed]
 
 # Groups whose clock may move: each bank pair with its gate's clock input, and each register that
 # launches a path that misses setup, with its own clock pin. A register behind a clock gate only
@@ -270,13 +278,14 @@ dict for {group_name group} $groups {
   set read [tcl::mathfunc::min {*}$reads]
   # the largest shift that leaves the group's writes their margin and the tree its skew budget
   set want [expr {min($write - $write_margin, $arrival - $earliest_allowed)}]
-  # A memory that the tree builder clocked after every register stretches the tree past its skew
-  # and insertion limits (bank 3 at 391.5 ps against registers up to 362.2 ps in Routing run 27).
-  # It moves up until it is back inside, whatever its writes keep; the closing ECO repairs those.
+  # A memory that the tree builder clocked late stretches the tree past its skew and insertion
+  # limits (bank 3 at 391.5 ps against registers from 314.9 to 362.2 ps in Routing run 27). It
+  # moves up by the least step that brings it back inside, whatever its writes keep; the closing
+  # ECO repairs those.
   set least $least_shift
-  set outside [expr {[[[lindex [dict get $group sinks] 0] getMaster] isBlock] && $last_arrival > $latest}]
+  set outside [expr {[[[lindex [dict get $group sinks] 0] getMaster] isBlock] && $last_arrival > $latest_allowed}]
   if {$outside} {
-    set least [expr {$last_arrival - $latest}]
+    set least [expr {$last_arrival - $latest_allowed}]
     set want [expr {$arrival - $earliest_allowed}]
   }
   puts [format "route_skew: %s, clock %.1f ps, write slack %.1f ps, read slack %.1f ps, shift allowed %.1f ps" \
