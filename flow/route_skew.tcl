@@ -85,6 +85,29 @@ proc input_of {inst} {
   return ""
 }
 
+# the hold buffers in a row ahead of an input pin
+proc hold_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    set input [input_of $inst]
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -117,9 +140,10 @@ foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
   }
 }
 set earliest_allowed [expr {$latest - $skew_budget}]
-# the latest clock that a memory may keep: within the skew budget of the earliest register and
-# 3 ps under the specification's 380 ps of insertion
-set latest_allowed [expr {min($earliest + $skew_budget, 377.0)}]
+# The latest clock that a memory may keep is that of the latest register. One step up the tree
+# less (within the skew budget of the earliest register) left bank 3 at 374.4 ps, 63.0 ps after the
+# registers that the launch moves below had clocked earlier (Routing run 27).
+set latest_allowed $latest
 puts [format "route_skew: lclk at SS from %.1f to %.1f ps at the registers and up to %.1f ps at the macros, so no bank clock before %.1f ps or after %.1f ps" \
   $earliest $latest $latest_macro $earliest_allowed $latest_allowed]
 
@@ -280,8 +304,9 @@ dict for {group_name group} $groups {
   set want [expr {min($write - $write_margin, $arrival - $earliest_allowed)}]
   # A memory that the tree builder clocked late stretches the tree past its skew and insertion
   # limits (bank 3 at 391.5 ps against registers from 314.9 to 362.2 ps in Routing run 27). It
-  # moves up by the least step that brings it back inside, whatever its writes keep; the closing
-  # ECO repairs those.
+  # moves up by the least step that brings it back inside, whatever its writes keep. The hold
+  # buffers on its inputs were sized for the late clock and cost its writes their setup, so they go,
+  # and the closing ECO repairs hold and setup for the new clock.
   set least $least_shift
   set outside [expr {[[[lindex [dict get $group sinks] 0] getMaster] isBlock] && $last_arrival > $latest_allowed}]
   if {$outside} {
@@ -331,6 +356,32 @@ dict for {group_name group} $groups {
   incr moves
   puts [format "route_skew: %s moves from %s to %s, %.1f ps earlier" $group_name [$old_net getName] \
     [$new_net getName] $shift]
+  if {$outside} {
+    set stale {}
+    foreach sink [dict get $group sinks] {
+      foreach iterm [$sink getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach inst [hold_chain $iterm] {
+          if {[$inst getName] ni $stale} {
+            lappend stale [$inst getName]
+          }
+        }
+      }
+    }
+    if {[llength $stale] > 0} {
+      remove_buffers {*}$stale
+      foreach sink [dict get $group sinks] {
+        foreach iterm [$sink getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend touched [[$iterm getNet] getName]
+          }
+        }
+      }
+    }
+    puts "route_skew: [llength $stale] hold buffers taken off the inputs of $group_name's memories"
+  }
 }
 
 proc violation_nets {report} {
