@@ -66,6 +66,94 @@ set_scene func_slow
 estimate_parasitics -placement
 report_clock_trees $report_dir/cts_built_clocks.txt {func_slow}
 
+# late memories
+# The tree builder can clock a bank pair's gated branch after the whole register tree: bank 3 came
+# out 34 ps over the mean here and 391.5 ps at SS after routing in Routing run 27, past the 60 ps
+# skew and 380 ps insertion limits. Such a gate takes its clock from higher up the tree, one buffer
+# at a time, until its memories come under the latest register, and the repair below then times
+# the bank's writes and hold against the new clock.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set latest_register 0.0
+foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set arrival [clock_arrival $pin lclk func_slow]
+  if {$arrival ne "" && $arrival > $latest_register} {
+    set latest_register $arrival
+  }
+}
+set bank_gates [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+    continue
+  }
+  set leaf [[driver_of [[$inst findITerm clk] getNet]] getInst]
+  set gate [[driver_of [[input_of $leaf] getNet]] getInst]
+  set arrival [clock_arrival [get_pins [$inst getName]/clk] lclk func_slow]
+  if {![dict exists $bank_gates [$gate getName]] || $arrival > [lindex [dict get $bank_gates [$gate getName]] 1]} {
+    dict set bank_gates [$gate getName] [list $gate $arrival]
+  }
+}
+dict for {name item} $bank_gates {
+  lassign $item gate last
+  puts [format "late memories: %s clocks its memories at %.1f ps, the latest register at %.1f ps" $name $last \
+    $latest_register]
+  if {$last <= $latest_register} {
+    continue
+  }
+  set clock_iterm [$gate findITerm CLK]
+  set now [clock_arrival [get_pins [pin_name $clock_iterm]] lclk func_slow]
+  set net [$clock_iterm getNet]
+  set choice ""
+  for {set level 1} {$level <= 3} {incr level} {
+    set buffer [[driver_of $net] getInst]
+    set buffer_input [input_of $buffer]
+    if {$buffer_input eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set net [$buffer_input getNet]
+    set shift [expr {$now - [clock_arrival [get_pins [pin_name $buffer_input]] lclk func_slow]}]
+    set choice [list $net $shift]
+    if {$last - $shift <= $latest_register} {
+      break
+    }
+  }
+  if {$choice eq ""} {
+    continue
+  }
+  lassign $choice new_net shift
+  set old_net [$clock_iterm getNet]
+  $clock_iterm disconnect
+  $clock_iterm connect $new_net
+  puts [format "late memories: %s moves from %s to %s, %.1f ps earlier" $name [$old_net getName] [$new_net getName] \
+    $shift]
+}
+estimate_parasitics -placement
+report_clock_trees $report_dir/cts_balanced_clocks.txt {func_slow}
+
 # Ports that still reach anything but a buffer or inverter get a buffer at the pin: the ring inputs,
 # which meet their registers directly, a few single inputs and the gated scan outputs (59 ports in
 # Sign-off run 2). Buffering every port at placement took 1,226 buffers and crowded the FIFO strip

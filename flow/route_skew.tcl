@@ -85,38 +85,16 @@ proc input_of {inst} {
   return ""
 }
 
-# the hold buffers in a row ahead of an input pin
-proc hold_chain {iterm} {
-  set chain {}
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
-      break
-    }
-    lappend chain $inst
-    set input [input_of $inst]
-    if {$input eq ""} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return $chain
-}
-
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# The window of lclk arrivals comes from the registers alone, gates and macros left out. The bank
-# pairs are moved into it below, so the tree check, which counts the macros too, sees the same one.
+# The window of lclk arrivals comes from the registers and from the memories that lie within the
+# tree's limits, gates left out. A memory past them is moved back inside below.
 set latest ""
 set earliest ""
 set latest_macro ""
+set macro_arrivals {}
 foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -127,6 +105,7 @@ foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
     continue
   }
   if {[[$inst getMaster] isBlock]} {
+    lappend macro_arrivals $arrival
     if {$latest_macro eq "" || $arrival > $latest_macro} {
       set latest_macro $arrival
     }
@@ -139,12 +118,17 @@ foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
     }
   }
 }
+# the latest clock that a memory may keep: within the skew budget of the earliest register and
+# 3 ps under the specification's 380 ps of insertion
+set latest_allowed [expr {min($earliest + $skew_budget, 377.0)}]
+# memories inside that limit stay where they are, and the window counts them
+foreach arrival $macro_arrivals {
+  if {$arrival <= $latest_allowed && $arrival > $latest} {
+    set latest $arrival
+  }
+}
 set earliest_allowed [expr {$latest - $skew_budget}]
-# The latest clock that a memory may keep is that of the latest register. One step up the tree
-# less (within the skew budget of the earliest register) left bank 3 at 374.4 ps, 63.0 ps after the
-# registers that the launch moves below had clocked earlier (Routing run 27).
-set latest_allowed $latest
-puts [format "route_skew: lclk at SS from %.1f to %.1f ps at the registers and up to %.1f ps at the macros, so no bank clock before %.1f ps or after %.1f ps" \
+puts [format "route_skew: lclk at SS from %.1f to %.1f ps, up to %.1f ps at the memories, so no bank clock before %.1f ps or after %.1f ps" \
   $earliest $latest $latest_macro $earliest_allowed $latest_allowed]
 
 # Groups whose clock may move: each bank pair with its gate's clock input, and each register that
@@ -304,9 +288,8 @@ dict for {group_name group} $groups {
   set want [expr {min($write - $write_margin, $arrival - $earliest_allowed)}]
   # A memory that the tree builder clocked late stretches the tree past its skew and insertion
   # limits (bank 3 at 391.5 ps against registers from 314.9 to 362.2 ps in Routing run 27). It
-  # moves up by the least step that brings it back inside, whatever its writes keep. The hold
-  # buffers on its inputs were sized for the late clock and cost its writes their setup, so they go,
-  # and the closing ECO repairs hold and setup for the new clock.
+  # moves up by the least step that brings it back inside, whatever its writes keep; the closing
+  # ECO repairs those.
   set least $least_shift
   set outside [expr {[[[lindex [dict get $group sinks] 0] getMaster] isBlock] && $last_arrival > $latest_allowed}]
   if {$outside} {
@@ -356,32 +339,6 @@ dict for {group_name group} $groups {
   incr moves
   puts [format "route_skew: %s moves from %s to %s, %.1f ps earlier" $group_name [$old_net getName] \
     [$new_net getName] $shift]
-  if {$outside} {
-    set stale {}
-    foreach sink [dict get $group sinks] {
-      foreach iterm [$sink getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        foreach inst [hold_chain $iterm] {
-          if {[$inst getName] ni $stale} {
-            lappend stale [$inst getName]
-          }
-        }
-      }
-    }
-    if {[llength $stale] > 0} {
-      remove_buffers {*}$stale
-      foreach sink [dict get $group sinks] {
-        foreach iterm [$sink getITerms] {
-          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend touched [[$iterm getNet] getName]
-          }
-        }
-      }
-    }
-    puts "route_skew: [llength $stale] hold buffers taken off the inputs of $group_name's memories"
-  }
 }
 
 proc violation_nets {report} {
