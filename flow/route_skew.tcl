@@ -89,12 +89,11 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# The window of lclk arrivals comes from the registers and from the memories that lie within the
-# tree's limits, gates left out. A memory past them is moved back inside below.
+# The window of lclk arrivals comes from the registers alone, gates and macros left out. The bank
+# pairs are moved into it below, so the tree check, which counts the macros too, sees the same one.
 set latest ""
 set earliest ""
 set latest_macro ""
-set macro_arrivals {}
 foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -105,7 +104,6 @@ foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
     continue
   }
   if {[[$inst getMaster] isBlock]} {
-    lappend macro_arrivals $arrival
     if {$latest_macro eq "" || $arrival > $latest_macro} {
       set latest_macro $arrival
     }
@@ -118,17 +116,11 @@ foreach pin [all_registers -clock_pins -rise_clock [get_clocks lclk]] {
     }
   }
 }
+set earliest_allowed [expr {$latest - $skew_budget}]
 # the latest clock that a memory may keep: within the skew budget of the earliest register and
 # 3 ps under the specification's 380 ps of insertion
 set latest_allowed [expr {min($earliest + $skew_budget, 377.0)}]
-# memories inside that limit stay where they are, and the window counts them
-foreach arrival $macro_arrivals {
-  if {$arrival <= $latest_allowed && $arrival > $latest} {
-    set latest $arrival
-  }
-}
-set earliest_allowed [expr {$latest - $skew_budget}]
-puts [format "route_skew: lclk at SS from %.1f to %.1f ps, up to %.1f ps at the memories, so no bank clock before %.1f ps or after %.1f ps" \
+puts [format "route_skew: lclk at SS from %.1f to %.1f ps at the registers and up to %.1f ps at the macros, so no bank clock before %.1f ps or after %.1f ps" \
   $earliest $latest $latest_macro $earliest_allowed $latest_allowed]
 
 # Groups whose clock may move: each bank pair with its gate's clock input, and each register that
