@@ -429,12 +429,14 @@ Floorplan
 
 All wide traffic leaves and returns through the south edge, where both
 neighbors abut, so the floorplan is built in bands from south to north. The
-outline is 2.2:1 with the south edge long. The die was sized at the RTL
-freeze so that cells and macros fill 62% of the core, 2.16 um inside the die:
-11,634.5 um2 of cells and 14,836.4 um2 of macros give a die of 313.416 x
-142.560 um (44,680.6 um2, within the limit of 44,700 um2) and a core of
-309.096 x 138.240 um. These are now fixed figures of the flow, so a later
-netlist change moves neither the outline nor the pins.
+outline is 2.2:1 with the south edge long. The die is sized at the RTL
+freeze so that cells and macros fill 62% of the core, 2.16 um inside the die,
+each side snapped up to whole sites and rows: release 1.3's 11,998.7 um2 of
+cells and 14,836.4 um2 of macros (26,835.1 um2) need a core of 43,282 um2,
+which gives a die of 315.522 x 143.640 um (45,321.6 um2, within the limit of
+45,400 um2) and a core of 311.202 x 139.320 um, 61.89% filled. These are
+fixed figures of the flow, so a later netlist change moves neither the
+outline nor the pins.
 
 ============== ===================================================================
 Band           Contents
@@ -444,7 +446,7 @@ south, 48 um   a 5.4 um channel along the edge, the FIFO row of nine 64x64
                (east), and a 14.7 um strip above it, holding the port
                registers, arrival stages, merge logic and the FIFO read side
 middle, 47 um  the buffer row: eight 64x256 macros in four bank pairs
-north, 42 um   tracker and slot table, the ring node at the west edge, and at
+north, 44 um   tracker and slot table, the ring node at the west edge, and at
                the east end the link memory with the release cluster and the
                release engine fenced beside it
 ============== ===================================================================
@@ -622,12 +624,12 @@ it clocks. The tree builder treats each gate as a sink of the functional tree
 and buffers under the gate only where its load needs it. It balances the gated
 branches against the ungated flops, since both count towards the skew of the
 domain (at most 60 ps). The gate stands in the place of a leaf buffer, so the
-insertion delay grows by its delay over that of a buffer. Release 1.1's lclk
-tree has 344.8 ps of insertion delay at SS (ECO run 4). The flow aims at 30 ps
-of skew at the tree stage, which leaves routing 30 ps of the limit. With the
-gates, the tree builder has left the lclk registers 39 to 47 ps apart, and up
-to 371.3 ps after the root (Clock tree runs 5 to 7), so that aim is not met
-yet and the routed skew must be watched against the limit of 60 ps.
+insertion delay grows by its delay over that of a buffer. The flow aims at
+30 ps of skew at the tree stage, which leaves routing 30 ps of the limit. With
+the gates the tree builder misses that aim: in Routing run 27 it left the lclk
+registers 51 ps apart at the tree stage and clocked bank 3's gated branch
+after every register, 391.5 ps after the root once routed, so the routed
+skew must be watched against the limit of 60 ps.
 
 In shift mode ``scan_en`` drives the test input of every gate, so every gate
 passes ``tclk`` while the chains shift. In capture (``scan_mode`` high,
@@ -663,12 +665,18 @@ database the flow's skew stage spends part of the skew limit on late paths:
 a bank pair's gate or a register that launches a missed path takes its
 clock from one or two buffers higher in the tree, and a register that
 captures one gets a clock buffer of its own, where the paths on the other
-side keep their margin and the tree, macros included, stays within 57 ps.
+side keep their margin and the tree, macros included, stays within 57 ps. A
+bank pair that the tree clocked past the tree's limits first moves up the
+tree by the least step that brings it back inside, whatever its writes keep,
+and the closing ECO repairs those. In Routing run 27 that took bank 3 from
+391.5 to 374.4 ps, and the tree spreads 63.0 ps at SS, 3 ps over the limit
+(``signoff/pending``).
 
 Every flip-flop except the six of the three reset synchronizers, which have
 an asynchronous reset and so no scan twin in ASAP7, is swapped for its scan
 twin after the floorplan. After a first global placement the flops are
-stitched by location into 16 chains of 1186 or 1187 flops. A chain that
+stitched by location into 16 chains of 1,193 or 1,194 flops (Routing run
+27). A chain that
 passes from one clock tree to another gets a lockup latch there, and no chain
 ends on a synchronizer's first stage. Each chain's output passes an AND gate
 with ``scan_mode``, so ``scan_out`` is low outside test. In shift mode ``tclk``
