@@ -134,4 +134,9 @@ Routing run 25   f0c1eb9 188        GDS                     -109.7   -1,304   +8
 Sign-off run 14  f0c1eb9 188        sign-off in two parts   -85.5    -739     -6.1               0      16,089 (194.95 mW)
 Routing run 26   205716f 188        GDS (ECO stages on 25)  -12.1    -47      +10.0     0        0      16,146 (1.3 RTL, 5 repairs)
 Sign-off run 15  a86a5b4 188        make signoff            -11.7    -16      +8.6               0      16,146 (195.56 mW)
+Routing run 27   0d5f9d9 188        GDS (A, new die)        +1.5     0        +10.3     0        0      16,059 (lclk 76.3 ps)
+Routing run 27   e27f92f 188        GDS (B, skew stage)     +4.0     0        +10.0     0        0      16,033 (lclk 63.0 ps)
+Routing run 27   f2237b0 188        skew stage (C), stopped -137.9   -299     +2.1               0      15,949 (lclk 60.6 ps)
+Routing run 27   b759f22 188        skew stage (D), stopped -19.1    -63      +10.4     0        33     16,066 (lclk 56.7 ps)
+Sign-off run 16  89ce7d6 188        sign-off, PASS          +4.9     0        +7.0               0      16,033 (193.18 mW)
 ================ ======= ========== ======================= ======== ======== ========= ======== ====== ======================
